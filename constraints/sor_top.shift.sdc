@@ -83,7 +83,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Both resets assert asynchronously and are released through their own
 # synchronizers, so they are bounded to one core period and have no hold check.
 # Their input delays only name the clock of each synchronizer.
-set_input_delay {*}$core     0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+# They carry no reference pin, since the bound ignores clock latency at
+# the capture end.
+set_input_delay -clock clk     0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

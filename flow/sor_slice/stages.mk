@@ -4,7 +4,7 @@
 
 SLICE_PARAMETERS ?=
 
-.PHONY: slice-route slice-final slice-gds slice-views slice-signoff
+.PHONY: slice-route slice-final slice-gds slice-views slice-clock-views slice-signoff
 
 build/sor_slice/synth.inputs: SETTINGS = $(SLICE_PARAMETERS)
 build/sor_slice/synth.inputs: $(SLICE_RTL) flow/lib/synth.tcl flow/lib/platform.tcl FORCE
@@ -105,7 +105,7 @@ build/sor_slice/views.inputs: build/sor_slice/final.odb build/sor_slice/final.sp
   flow/sor_slice/setup.tcl flow/sor_slice/views.tcl constraints/sor_slice.func.sdc FORCE
 	$(fingerprint)
 
-$(SLICE_VIEWS) build/sor_slice/views/sor_slice.lef &: build/sor_slice/views.inputs
+$(SLICE_VIEWS) build/sor_slice/views/sor_slice.lef build/sor_slice/views/sor_slice_SS.latency &: build/sor_slice/views.inputs
 	@for corner in SS TT FF; do \
 	  echo "== sor_slice views_$$corner"; \
 	  CORNER=$$corner $(OPENROAD_RUN) flow/sor_slice/views.tcl \
@@ -114,6 +114,24 @@ $(SLICE_VIEWS) build/sor_slice/views/sor_slice.lef &: build/sor_slice/views.inpu
 	done
 
 slice-views: $(SLICE_VIEWS)
+
+# Early views of the clock stage, with which the top can be placed and
+# routed while the slice routes (make top-route SLICE_VIEW_DIR=build/sor_slice/views_clock)
+SLICE_CLOCK_VIEWS = $(foreach corner,SS TT FF,build/sor_slice/views_clock/sor_slice_$(corner).lib)
+
+build/sor_slice/views_clock.inputs: build/sor_slice/clock.odb $(FLOW_LIB) \
+  flow/sor_slice/setup.tcl flow/sor_slice/views.tcl constraints/sor_slice.func.sdc FORCE
+	$(fingerprint)
+
+$(SLICE_CLOCK_VIEWS) build/sor_slice/views_clock/sor_slice.lef build/sor_slice/views_clock/sor_slice_SS.latency &: build/sor_slice/views_clock.inputs
+	@for corner in SS TT FF; do \
+	  echo "== sor_slice views_clock_$$corner"; \
+	  VIEW_STAGE=clock CORNER=$$corner $(OPENROAD_RUN) flow/sor_slice/views.tcl \
+	    > build/sor_slice/logs/views_clock_$$corner.log 2>&1 \
+	    || { tail -40 build/sor_slice/logs/views_clock_$$corner.log; exit 1; }; \
+	done
+
+slice-clock-views: $(SLICE_CLOCK_VIEWS)
 
 # Full sign-off of the slice
 slice-signoff: build/sor_slice/final.odb build/sor_slice/final.gds $(SLICE_VIEWS)

@@ -189,6 +189,39 @@ for {set step 0} {$step < 6} {incr step} {
 }
 
 # ----------------------------------------------------------------------
+# Slices against the spine
+# ----------------------------------------------------------------------
+# A slice's registers see its clk pin's arrival plus the slice's own
+# tree, whose mean the slice's views give at SS. The slice pins should
+# arrive that much before the mean of the top's registers. While they
+# arrive earlier than that by more than half a delay buffer, the branch
+# gets one more ahead of its first buffer. Pins that arrive late are
+# reported, since the branch already leaves the trunk where it branches.
+set handle [open $slice_views/sor_slice_SS.latency]
+regexp {mean_clock_arrival_ps\s+([-0-9.]+)} [read $handle] -> slice_latency
+close $handle
+if {![info exists slice_latency]} { error "no mean clock arrival in $slice_views/sor_slice_SS.latency" }
+for {set step 0} {$step < 12} {incr step} {
+  set spine_mean [mean [lmap pin [register_clock_pins clk] {get_property $pin arrival_max_rise}]]
+  set target [expr {$spine_mean - $slice_latency}]
+  set offset [expr {[mean [slice_arrivals]] - $target}]
+  puts [format "clock: slice pins %.1f ps after their target of %.1f (spine mean %.1f, slice tree %.1f)" \
+    $offset $target $spine_mean $slice_latency]
+  if {$offset > -9.0} break
+  lassign [$branch_buffer getLocation] x y
+  set delay [place_buffer BUFx4f_ASAP7_75t_L clkdly_branch_$step [microns $x] [microns $y]]
+  set net [odb::dbNet_create $block clk_branch_delay_$step]
+  set feed [[$branch_buffer findITerm A] getNet]
+  [$delay findITerm A] connect $feed
+  [$branch_buffer findITerm A] disconnect
+  [$branch_buffer findITerm A] connect $net
+  [$delay findITerm Y] connect $net
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
 # Tree report
 # ----------------------------------------------------------------------
 set reports $build_dir/reports
@@ -215,6 +248,7 @@ proc report_clock_arrivals {file} {
     puts $handle [format "%-8s clk_arrival_ps   %.1f" [$slice getName] $arrival]
   }
   puts $handle [format "slices   pin_match_ps     %.1f" [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+  puts $handle [format "slices   tree_ps          %.1f" $::slice_latency]
   foreach memory $::memories {
     puts $handle [format "%-36s clk_arrival_ps %.1f" [$memory getName] \
       [get_property [get_pins [$memory getName]/clk] arrival_max_rise]]

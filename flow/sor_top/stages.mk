@@ -7,7 +7,7 @@ TOP_MACROS = fakeram7_256x32 fakeram7_128x64 fakeram7_64x256
 SLICE_VIEW_DIR ?= build/sor_slice/views
 export SLICE_VIEW_DIR
 TOP_SLICE_VIEWS = $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/sor_slice_$(corner).lib) \
-  $(SLICE_VIEW_DIR)/sor_slice.lef
+  $(SLICE_VIEW_DIR)/sor_slice.lef $(SLICE_VIEW_DIR)/sor_slice_SS.latency
 
 build/sor_top/synth.inputs: $(TOP_RTL) rtl/slice/sor_slice.v flow/lib/synth.tcl flow/lib/platform.tcl FORCE
 	$(fingerprint)
