@@ -56,12 +56,17 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [string match *gated_clk* [$inst getName]]} continue
+  # Only buffers whose loads are all clock pins of registers, so that a
+  # memory is not hung on a buffer higher up the tree (one was, 125 ps
+  # ahead of the registers' mean).
+  set loads 0
+  set pure 1
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK"} {
-      lappend leaves $inst
-      break
-    }
+    if {![$load isInputSignal]} continue
+    incr loads
+    if {[[$load getMTerm] getName] ne "CLK"} { set pure 0 }
   }
+  if {$loads && $pure} { lappend leaves $inst }
 }
 foreach memory $memories {
   lassign [pin_center [$memory findITerm clk]] x y
@@ -80,17 +85,41 @@ foreach memory $memories {
 }
 
 # ----------------------------------------------------------------------
+# Port buffer
+# ----------------------------------------------------------------------
+# The port at the southwest corner drove 184 um of wire to the trunk's
+# first buffer, 102 ps at SS behind the port's driver. A buffer at the
+# port takes that wire.
+# The west channel's rows beside the corner are 1.2 um wide, too narrow
+# for it, so it stands at the channel's mouth into the gap between the
+# western slices, where the wire turns east.
+set gap_y [expr {[lindex [[lindex $slices 0] getLocation] 1] + [[[lindex $slices 0] getMaster] getHeight]}]
+set gap_y [expr {min($gap_y, [lindex [[lindex $slices 1] getLocation] 1] + [[[lindex $slices 1] getMaster] getHeight])}]
+insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_SL -buffer_name clkbuf_port -net_name clk_port \
+  -location [list 2.5 [expr {[microns $gap_y] + 2.0}]]
+
+# ----------------------------------------------------------------------
 # Slice branch
 # ----------------------------------------------------------------------
-# The builder's trunk from the port ends where its tree first branches,
-# into the clock gates' and the registers' trees. The slice branch taps
-# it there, so that the slices and the spine share the whole trunk.
-set trunk_net [$block findNet clk]
-while {[llength [$trunk_net getITerms]] == 1} {
-  set trunk_net [[[[lindex [$trunk_net getITerms] 0] getInst] findITerm Y] getNet]
+# The builder's trunk runs from the port buffer along the gap between
+# the western slices to the spine. The slice branch leaves it at the
+# output of its first buffer, whose wire reaches the spine; its own
+# buffer stands where that wire ends. Tapped at the port buffer's output
+# instead, with repeaters of its own along the gap, the pins arrived
+# 92 ps later.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
 }
-lassign [[[lindex [$trunk_net getITerms] 0] getInst] getLocation] root_x root_y
-puts "clock: trunk ends at [$trunk_net getName]"
+set trunk_net [$block findNet clk]
+foreach step {port first} {
+  set trunk_net [[[[lindex [net_loads $trunk_net] 0] getInst] findITerm Y] getNet]
+}
+lassign [[[lindex [net_loads $trunk_net] 0] getInst] getLocation] root_x root_y
+puts "clock: the slice branch taps [$trunk_net getName]"
 
 proc place_buffer {master name x y} {
   set block [ord::get_db_block]
@@ -107,6 +136,8 @@ proc place_buffer {master name x y} {
 set pins {}
 foreach slice $slices { lappend pins [pin_center [$slice findITerm clk]] }
 set middle_y [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
+
+set spine_loads [net_loads $trunk_net]
 
 set branch_buffer [place_buffer BUFx24_ASAP7_75t_SL clkbuf_slices [microns $root_x] [microns $root_y]]
 set branch [odb::dbNet_create $block clk_slices]
@@ -179,7 +210,7 @@ for {set step 0} {$step < 6} {incr step} {
   lassign [$column getLocation] x y
   set delay [place_buffer BUFx4f_ASAP7_75t_L clkdly_column_$step [microns $x] [microns $y]]
   set net [odb::dbNet_create $block clk_delay_$step]
-  [$delay findITerm A] connect $branch
+  [$delay findITerm A] connect [[$column findITerm A] getNet]
   [$column findITerm A] disconnect
   [$column findITerm A] connect $net
   [$delay findITerm Y] connect $net
@@ -201,21 +232,47 @@ set handle [open $slice_views/sor_slice_SS.latency]
 regexp {mean_clock_arrival_ps\s+([-0-9.]+)} [read $handle] -> slice_latency
 close $handle
 if {![info exists slice_latency]} { error "no mean clock arrival in $slice_views/sor_slice_SS.latency" }
+# Moves loads to a new net behind a delay buffer placed beside the first
+# of them, and returns the buffer's input.
+proc delay_loads {loads name} {
+  set block [ord::get_db_block]
+  set feed [[lindex $loads 0] getNet]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set delay [place_buffer BUFx4f_ASAP7_75t_L $name [microns $x] [microns $y]]
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $net
+  return [$delay findITerm A]
+}
+
 for {set step 0} {$step < 12} {incr step} {
   set spine_mean [mean [lmap pin [register_clock_pins clk] {get_property $pin arrival_max_rise}]]
   set target [expr {$spine_mean - $slice_latency}]
   set offset [expr {[mean [slice_arrivals]] - $target}]
   puts [format "clock: slice pins %.1f ps after their target of %.1f (spine mean %.1f, slice tree %.1f)" \
     $offset $target $spine_mean $slice_latency]
-  if {$offset > -9.0} break
-  lassign [$branch_buffer getLocation] x y
-  set delay [place_buffer BUFx4f_ASAP7_75t_L clkdly_branch_$step [microns $x] [microns $y]]
-  set net [odb::dbNet_create $block clk_branch_delay_$step]
-  set feed [[$branch_buffer findITerm A] getNet]
-  [$delay findITerm A] connect $feed
-  [$branch_buffer findITerm A] disconnect
-  [$branch_buffer findITerm A] connect $net
-  [$delay findITerm Y] connect $net
+  if {abs($offset) < 9.0} break
+  set spine_max [tcl::mathfunc::max {*}[lmap pin [register_clock_pins clk] {get_property $pin arrival_max_rise}]]
+  if {$offset > 0 && $spine_max > 560.0} {
+    # The specification's insertion limit is 595 ps from the port.
+    puts [format "clock: spine not delayed further, its latest register at %.1f ps" $spine_max]
+    break
+  }
+  if {$offset > 0} {
+    # Slices late: the spine's tree starts behind one more delay buffer.
+    set spine_loads [list [delay_loads $spine_loads clkdly_spine_$step]]
+  } else {
+    # Slices early: both columns start behind one more delay buffer.
+    set branch_loads {}
+    foreach iterm [$trunk_net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ni $spine_loads} { lappend branch_loads $iterm }
+    }
+    delay_loads $branch_loads clkdly_branch_$step
+  }
   global_connect
   detailed_placement
   estimate_parasitics -placement
