@@ -128,7 +128,31 @@ at SS and FF with estimated wires.
      -
      - 38,359 after the first pass
 
-5 Open
+5 Second route on the balanced tree
+===================================
+
+The top was placed again and given the tree of run ``top_clock_balance``
+on the slice's clock-stage views (``make build/sor_top/route.odb
+SLICE_VIEW_DIR=build/sor_slice/views_clock THREADS=7``), beside the
+slice's own detailed route on 8 threads. Global routing again ended
+without overflow (wire 581,250 um), with no repair at that stage.
+
+::
+
+    M2 20.56%  M3 32.87%  M4 18.37%  M5 28.36%  M6 15.79%  M7 16.50%   overflow 0
+    setup_wns_ps  -103.1
+    setup_tns_ps  -48384.6
+    hold_wns_ps   -65.0
+    hold_tns_ps   -16415.4
+
+Detailed routing gave 36,189 violations after the first pass (22.7
+minutes) and 21,044 after the second (28.5 minutes). At that rate its
+remaining passes would have taken the rest of the session, so the run was
+stopped in its third pass, to give the slice's route the machine. The top
+route is to be started first in a session of its own, on the routed
+slice's views, with all the machine's threads.
+
+6 Open
 ======
 
 There is no routed top, no final database and no GDS. The places of the
