@@ -1122,10 +1122,39 @@ full sign-off yet.
 
 The project's own target check (``flow/check_targets.tcl``) holds a placed
 database and the flow's settings to the floorplan and scan targets of
-sections 7 and 8. The other scripts of the project are not built yet. These
-are the scan shift simulation through every chain, the four-state reset
-simulation, flat timing across the hierarchy, and the checks of insertion
-delay, skew and Vt mix.
+sections 7 and 8. The project's own sign-off scripts run after the command
+in ``make signoff``: flat timing across the hierarchy with both netlists and
+each level's extraction at every mode and corner, clock insertion delay and
+skew measured flat at SS with derates, the final layout targets (outline,
+utilization, channels, pins, Vt mix), the scan shift simulation through
+every chain, and the four-state reset simulation (``checks/``). Each was
+seen to fail on a generated bad input (``make check-timing-bad-inputs``,
+``make bad-scan-link`` and the other ``bad-*`` targets). An unmet figure
+is listed in ``signoff/pending`` under a key without a colon.
+
+9.3 RTL freeze
+--------------
+
+The RTL is frozen at commit 9a0ee6f, the last commit that changed
+``rtl/``. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, stated in its commit, with the report line that
+called for it.
+
+The first layout pass asked for no RTL change up to its clock stages. The
+path from ``rst_n`` to ``vin0_ready`` and ``vin1_ready`` (-15.5 ps at the
+slice's clock stage) came from the reset's input delay, which launched at
+the mean clock arrival while its bound ignores the capture latency; the
+constraint was corrected (+263 ps). Two report lines of that pass may still
+call for a change after the freeze:
+
+* the slice's ``bist_enable`` register drives the write data of all four
+  banks through a chain of about twenty repeaters (-8.3 ps after repair at
+  global route, run ``slice_route``), which a copy of the register per bank
+  pair would shorten;
+* the top's memory request register loads through a clock gate whose
+  enable depends on ``mem_req_ready``, an input with a 425 ps budget, while
+  the gate clocks 185 ps before the registers' mean (-81.1 ps at the top's
+  clock stage, run ``top_clock_balance``).
 
 10 Size
 =======

@@ -24,3 +24,10 @@ slice_route,sor_slice,route,-126.8,-6845.0,-21.3,0,,3918.4
 slice_route,sor_slice,route,-133.1,-19854.1,-2.8,0,,3889.1
 slice_route,sor_slice,route,-24.8,-875.3,-26.2,0,,3914.3
 slice_ir_grid,sor_slice,clock,-17.8,-28.8,5.6,,,3889.1
+slice_route,sor_slice,clock,10.0,0.0,5.6,,,3888.7
+slice_route,sor_slice,route,-202.3,-48004.0,-47.5,0,,3888.7
+slice_route,sor_slice,route,-8.3,-8.3,8.0,0,558,3934.0
+slice_route,sor_slice,route,-10.0,-10.0,8.0,0,7306,3931.5
+top_clock_balance,sor_top,clock,-61.1,-269.7,-62.8,,,6330.3
+top_clock_balance,sor_top,clock,-81.1,-472.5,-54.4,,,6331.0
+top_route,sor_top,route,-103.1,-48384.6,-65.0,0,21044,6331.0

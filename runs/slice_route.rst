@@ -131,7 +131,84 @@ following table compares the global routes before repair.
      - 401,374
      - 413,703
 
-The leaves set the spread, so the rule stays on every clock net. No routed
-database, extraction or sign-off run exists for the slice yet. The next
-route with the rule needs about 3 hours at this machine's load, or a rule
-of double width alone on the leaves, whose detailed route was not tried.
+The leaves set the spread, so the rule stayed on every clock net for the
+next pass.
+
+5 Third pass: wide leaves at default spacing
+============================================
+
+The slice was built again from the floorplan (the grid's halo-edge straps
+had moved, and the reset's input delay lost its reference pin, which took
+``rst_n`` to ``vin0_ready`` from -15.5 to +263 ps). The clock stage read
++10.0 ps setup and +5.6 ps hold, 284.7 ps mean arrival and 44.8 ps spread
+(placement estimate). The route stage kept twice the width and spacing on
+the 157 trunk nets and gave the 356 leaf nets twice the width at the
+default spacing (``make build/sor_slice/route.odb THREADS=8``).
+
+::
+
+    global route       overflow 0, wire 413,244 um
+    before repair      setup -202.3 ps (TNS -48,004), hold -47.5 ps
+    after repair       setup -8.3 ps (TNS -8.3), hold +8.0 ps, 3,934.0 um2
+
+The route of the second variant read -208.7 ps and -33.9 ps before
+repair and -10.0 ps and +8.0 ps after it. The worst path after repair
+in the first runs from the register ``bist_enable`` to the
+write data of bank 2 through 21 repeaters. The detailed route was run
+beside the top's, and a second route of the same clock stage on 7 threads
+kept the wide rule on the trunk only (leaves at the default rule). Both
+were stopped after about 220 and 55 minutes of detailed routing, when it
+was clear that neither would end in the session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Iteration
+     - Wide leaves, wide trunk
+     - Default leaves, wide trunk
+   * - 0
+     - 23,825
+     - 22,285
+   * - 1
+     - 8,683
+     - 8,270
+   * - 2
+     - 8,357
+     - 7,306
+   * - 3
+     - 2,755
+     -
+   * - 5
+     - 1,363
+     -
+   * - 7
+     - 976
+     -
+   * - 9
+     - 805
+     -
+   * - 11
+     - 558
+     -
+
+The router's tables show why. In the last iteration of the first route,
+532 of the 558 violations were Rect Only (126 on M4, 402 on M5, 4 on M6), and the
+second route already had 616 and 213 of them after its third iteration.
+The kit's M4 and M5 take only plain rectangles; a wide clock wire that
+joins a pin or a via of default width makes a shape that is not one, and
+the router cannot mend it. The first route, with no wide wire, had none
+and converged. The clock stage now sets twice the spacing alone.
+
+6 Fourth pass: double spacing only
+==================================
+
+The clock stage was run again with the rule at twice the spacing alone
+and then routed on 14 threads (``make build/sor_slice/route.odb
+THREADS=14``). Smaller leaf clusters, meant to hold the leaf spread
+without wide wires, were asked of the tree builder with
+``-sink_clustering_size 12 -sink_clustering_max_diameter 25``, but the
+builder ignores both without ``-sink_clustering_enable`` and built the
+same H-tree (stop criterion 15 sinks; 284.7 ps mean, 44.8 ps spread with
+the placement estimate), so the two options were taken out again.
+Clustered leaves are untried.

@@ -88,10 +88,12 @@ foreach bank $banks {
 insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_SL \
   -location [list [expr {$die_width - 1.8}] 2.0] -buffer_name clkbuf_pin -net_name clk_pin
 
-# Clock wires at twice the width and spacing. At global route the clock
-# pins spread over 91 ps without the rule and 44 ps with it (two
-# placements of the same netlist), with the leaf nets setting the spread.
-create_ndr -name clock_wide -width {M4 0.048 M5 0.048 M6 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064}
+# Clock wires at twice the spacing. Twice the width as well halved the
+# spread at global route (91 to 44 ps), but the kit's M4 and M5 take
+# only plain rectangles, and the wide wires' joins with pins and vias
+# broke that rule: detailed routes with wide clock wires stalled at
+# hundreds of Rect Only violations on M4 and M5 (run slice_route).
+create_ndr -name clock_wide -spacing {M4 0.048 M5 0.048 M6 0.064}
 assign_ndr -ndr clock_wide -all_clocks
 
 set_placement_padding -global -left 1 -right 1

@@ -13,30 +13,6 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------
-# Clock wires
-# ----------------------------------------------------------------------
-# The clock stage gives every clock net twice the width and spacing. The
-# leaf nets set the spread of the clock pins (run slice_route), and with
-# the doubled spacing on them the detailed route did not converge within
-# two hours. The leaves keep the double width, which sets their
-# resistance, at the default spacing; the trunk keeps both.
-create_ndr -name clock_leaf -width {M4 0.048 M5 0.048 M6 0.064}
-set leaf_rule [[ord::get_db_block] findNonDefaultRule clock_leaf]
-set leaves 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {![regexp {^(BUF|ICG|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      $net setNonDefaultRule $leaf_rule
-      incr leaves
-      break
-    }
-  }
-}
-puts "clock: $leaves leaf nets at double width and default spacing"
-
-# ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 # Horizontal wires cross the bank row on M6 alone, since the banks block

@@ -17,13 +17,16 @@ the vertex ports on the west edge and the links to the top on the east edge.
 ## Status
 
 The design is not signed off. RTL, bench, coverage, constraints and the
-flow through placement are complete for both levels. The slice has its
-clock tree and global route without overflow; its first detailed route
-converged but stopped at filler placement, and the second, with a wider
-clock rule, was stopped unfinished. The top has a first clock tree and global
-route on the placed slice's views, and its detailed routing was stopped.
-Neither level has a GDS or a full sign-off run yet. Every open item is
-listed in `signoff/pending`.
+flow through the clock tree are complete for both levels, and the RTL is
+frozen at commit 9a0ee6f (doc/plan.rst section 9.3). The slice has its
+clock tree, global route without overflow and setup within 10 ps after
+repair; its detailed routes take longer than a session leaves after the
+earlier stages (run `slice_route`). The top's tree is matched to the
+slice's own tree through the slices' clock-stage views (run
+`top_clock_balance`); its global route has no overflow and its detailed
+route was stopped after two passes (run `top_route`). Neither level has a
+GDS or a full sign-off run yet. Every open item is listed in
+`signoff/pending`.
 
 The following table gives the targets against the measured results. Each
 figure names the run or report that made it.
@@ -44,14 +47,15 @@ figure names the run or report that made it.
 | Channels between slices | at most 12 um | 11.88 um | `checks/final_targets.tcl` on the clock stage |
 | Scan chains | about 600 flip-flops | 49 chains, at most 513, all shifted | `make own-sim-checks` on the clock-stage netlists |
 | SLVT share | at most 28% | slice 19.7%, top 15.9%, whole 18.7% | `checks/final_targets.tcl` on the clock stage |
-| Slice clock tree | 250 ps, 60 ps spread | 285 ps mean at SS, 45 ps spread, 81 ps slew at TT | run `slice_clock_tree` |
-| Insertion delay, flat | at most 595 ps | 599.4 ps (estimated wires) | `make check-clock-tree` on the clock stage |
-| Skew, flat | 100 ps, 80 ps in a slice | 196.4 ps, 68.0 ps (estimated wires) | `make check-clock-tree` on the clock stage |
+| Slice clock tree | 250 ps, 60 ps spread | 284.7 ps mean at SS, 44.8 ps spread (placement estimate) | run `slice_route`, clock stage |
+| Top clock tree | slice pins matched within 10 ps | pins 294.1 to 295.6 ps (1.5 ps apart), spine 547.1 ps mean, 47.5 ps spread | run `top_clock_balance` |
+| Insertion delay, flat | at most 595 ps | 591.6 ps (estimated wires) | `make check-clock-tree` on the clock stages of this pass |
+| Skew, flat | 100 ps, 80 ps in a slice | 123.2 ps, 68.0 ps (estimated wires) | `make check-clock-tree` on the clock stages of this pass |
 | Top static IR drop | 2.0% of the 2.4% | 1.45% VDD, 1.37% VSS (placed, vectorless estimate) | run `top_ir_placed` |
 | Slice static IR drop | 0.4% of the 2.4% | 0.38% VDD, 0.59% VSS (clock stage, vectorless estimate) | run `slice_ir_grid` |
 | Routed timing, DRC, LVS, routed IR | see the specification | not run | no routed database yet |
 
-The figures come from the runs and reports named in the table, as landed in commit d73ec2a; the top cell count is from commit a4b26b9.
+The figures come from the runs and reports named in the table: the clock-tree rows from the runs of commits 0d8536d to the current one, the rest as landed in commit d73ec2a (the top cell count from commit a4b26b9).
 
 ![Placed top](runs/top_place.png)
 
@@ -84,7 +88,9 @@ Other targets:
 | `make cases` | regenerates the bench's cases in `tests/cases/` |
 | `make model` | runs the Murphi protocol models (outside CI) |
 | `make check-targets-sor_slice` | floorplan and scan targets on the placed slice |
-| `make slice-clock`, `slice-route`, `slice-final`, `slice-gds`, `slice-views` | slice stages after placement, the GDS and the timing views (one corner a session) |
+| `make slice-clock`, `slice-route`, `slice-final`, `slice-gds`, `slice-views` | slice stages after placement, the GDS and the timing views with the slice tree's mean arrival (one corner a session) |
+| `make slice-clock-views` | early views of the slice's clock stage, with which the top can be placed and routed while the slice routes (`SLICE_VIEW_DIR=build/sor_slice/views_clock`) |
+| `python3 scripts/ir_png.py CSV PNG --supply V` | map picture of a static drop result (`--ground` for VSS) |
 | `make top-ir`, `top-clock`, `top-route`, `top-final`, `top-gds` | the top's placed drop from the bumps and its stages after placement |
 | `make top-bump-sources` | writes `signoff/sor_top.sources.toml`, sign-off's feed points under the bumps, from the floorplan's grid |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
@@ -110,34 +116,41 @@ committed files.
 | `scripts/` | CI, `make signoff`, covers and layout picture scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface specification, design review, budgets |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table `runs.csv` (one row per run and stage: setup WNS and TNS, hold WNS in ps, global-route overflow, DRC count, or the router's violations where a detailed route was stopped, cell area in um2), run records and pictures |
 
 ## Known weaknesses
 
 These were found by the bench, the protocol models, the mutant runs, the
 layout runs or by reading, and are not resolved yet.
 
-* Neither level is routed to a clean database yet. The slice's detailed
-  route takes over an hour on the shared machine (about three with the
-  double-width clock rule, which was stopped at 1,239 violations), and the
-  top's was stopped
-  after its first pass with 38,359 violations on the placed slice views
-  (run `top_route`).
-* The top's tree was built against the placed slice views, which load each
-  slice's clock pin with 760 fF. The slice pins then arrive at 546 to
-  553 ps, the spine's registers spread over 73 ps, and full hold repair
-  wanted 18,449 buffers, so hold repair is capped (run `top_clock`). The
-  flat skew across the hierarchy reads 196 ps against 100 ps. The tree must
-  be rebuilt on the routed slice's views.
-* The top's drop after the tree reads 7.12% VDD on those views, at the
-  buffers that drive the slices' clock pins.
+* Neither level is routed to a clean database yet. On the slice, double
+  width on the clock wires breaks the kit's Rect Only rule on M4 and M5
+  where they join pins and vias of default width, so the detailed routes
+  with wide clock wires stalled (run `slice_route`); without them the leaf
+  spread at global route was 91 ps in an earlier pass. The clock stage now
+  sets double spacing alone, whose route was unfinished at the end of the
+  session. The top's detailed route needs more than a session's remainder
+  (21,044 violations after two passes, run `top_route`).
+* The top was placed and its tree built on the slice's clock-stage views
+  (`make slice-clock-views`), whose tree reads 255.6 ps at SS; the routed
+  views may differ. The spine's tree starts behind five delay buffers to
+  meet the slices, and flat skew across the hierarchy still reads 123.2 ps
+  against 100 ps with estimated wires.
+* The top's memory request register loads through a clock gate whose
+  enable depends on `mem_req_ready` (425 ps input budget), while the gate
+  clocks 185 ps before the registers' mean: -81.1 ps at the clock stage.
+  Hold repair at the top's clock stage stops at its cap (3,666 buffers),
+  leaving the memory response inputs at about -54 ps.
+* The slice's `bist_enable` register drives the write data of all four
+  banks through about 20 repeaters (-8.3 ps after repair at global route).
+* The top's drop after the tree read 7.12% VDD on the placed slice views,
+  at the buffers that drive the slices' clock pins; it was not measured on
+  the current tree.
 * The slice's drop estimate at the clock stage (0.59% VSS) is over its
-  0.4% share at bank 3's east halo edge, where the edge strap had no cuts
-  down to the rails. The straps were moved 0.3 um off the halo in the
-  committed grid, which has not been placed and measured again.
-* The slice's path from `rst_n` to `vin0_ready` and `vin1_ready` misses by
-  17.8 ps at the clock stage and 24.8 ps at global route. The slice gates its vertex ports with
-  `rst_n` itself, and the port budgets leave 162 ps to cross the slice.
+  0.4% share at bank 3's east halo edge. The straps were moved 0.3 um off
+  the halo in the committed grid, which has not been measured again; its
+  floorplan reports 110 missing M4 to M5 vias (PDN-0110) where an M5
+  strap only touches bank 0's supply bar at x = 31.13 um.
 * The model cases `head_busy` and `pipeline_bypass` are never reached from
   the ports, so `make covers` fails runs `full` and `spill`; the rule of
   `buffer_order` is redundant in the RTL, since the head control's in-order
@@ -175,3 +188,8 @@ layout runs or by reading, and are not resolved yet.
   slew is judged by sign-off's 60 ps at TT alone.
 * The own checks have run on the clock-stage databases with estimated
   wires only; sign-off's routed netlists and SPEF do not exist yet.
+* `make signoff` builds the top on the routed slice's views. The top of
+  this pass was built on the clock-stage views instead
+  (`SLICE_VIEW_DIR=build/sor_slice/views_clock`), so that it could route
+  while the slice routed, and `make signoff` has not been run from a clean
+  checkout.
