@@ -31,3 +31,5 @@ slice_route,sor_slice,route,-10.0,-10.0,8.0,0,7306,3931.5
 top_clock_balance,sor_top,clock,-61.1,-269.7,-62.8,,,6330.3
 top_clock_balance,sor_top,clock,-81.1,-472.5,-54.4,,,6331.0
 top_route,sor_top,route,-103.1,-48384.6,-65.0,0,21044,6331.0
+slice_route,sor_slice,route,-274.4,-113755.9,-62.0,0,,3888.7
+slice_route,sor_slice,route,-30.2,-634.8,-8.9,0,6772,4013.8

@@ -212,3 +212,20 @@ builder ignores both without ``-sink_clustering_enable`` and built the
 same H-tree (stop criterion 15 sinks; 284.7 ps mean, 44.8 ps spread with
 the placement estimate), so the two options were taken out again.
 Clustered leaves are untried.
+
+::
+
+    global route       overflow 0
+    before repair      setup -274.4 ps (TNS -113,756), hold -62.0 ps
+    after repair       setup -30.2 ps (TNS -634.8), hold -8.9 ps (TNS -39.5)
+
+Without wide wires the leaves arrive further apart: the worst path after
+repair ends at the clock gate of slot-table entry 19, clocked at 204.6 ps,
+from the register ``drain_request``, clocked at 364.8 ps; the worst hold
+paths end at the write data of banks 2 and 3. The detailed route had no
+Rect Only violation: 20,378 violations after the first iteration (16.8
+minutes) and 6,772 after the second (22.7 minutes), against 17,740 and
+6,100 in the first route of the slice without a clock rule. It was
+stopped in its third iteration, at the end of the session's time for
+runs, to give CI the machine. The slice's route, final stage, GDS, views
+and sign-off run are to start first in the next session.

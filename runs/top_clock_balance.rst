@@ -91,3 +91,27 @@ registers clock later. The worst setup path runs from ``mem_req_ready``
 (input delay 425 ps) to the enable of the memory port's clock gate,
 which clocks 185 ps before the registers' mean. The route stage was
 started on this database without further repair.
+
+4 Static drop after the tree
+============================
+
+The top's drop was run again on this clock stage (``STAGE=clock
+SLICE_VIEW_DIR=build/sor_slice/views_clock openroad -threads 4 -exit
+flow/sor_top/ir.tcl``), with the bumps, activity and macro figures of run
+``top_ir_placed``. It is a vectorless estimate.
+
+::
+
+    total drawn        155.56 mW  (cells 59.8 mW, of which the clock network 26.1 mW)
+    VDD                12.97 mV   2.06 %
+    VSS                11.8 mV    1.88 %
+
+The top's share is 2.0%, so VDD misses by 0.06 points; the tree on the
+placed slice views had read 7.12%. The worst VDD nodes are the root
+buffers of the spill packers' gated clock trees, clustered at about
+(217, 57.5) um in the spine. The map (``runs/top_ir_clock.png``, drawn by
+``scripts/ir_png.py`` from ``build/sor_top/reports/ir_clock.VDD.csv``)
+shows each pin's drop from blue (none) to red (12.97 mV); grey is
+without a cell pin (the slices and the memories).
+
+.. image:: top_ir_clock.png

@@ -19,9 +19,11 @@ the vertex ports on the west edge and the links to the top on the east edge.
 The design is not signed off. RTL, bench, coverage, constraints and the
 flow through the clock tree are complete for both levels, and the RTL is
 frozen at commit 9a0ee6f (doc/plan.rst section 9.3). The slice has its
-clock tree, global route without overflow and setup within 10 ps after
-repair; its detailed routes take longer than a session leaves after the
-earlier stages (run `slice_route`). The top's tree is matched to the
+clock tree and global route without overflow. Its detailed routes with
+double-width clock wires stalled on the kit's Rect Only rule; the route
+with double spacing alone (setup -30.2 ps, hold -8.9 ps after repair at
+global route) had 6,772 violations after two iterations and was stopped
+at the end of the session (run `slice_route`). The top's tree is matched to the
 slice's own tree through the slices' clock-stage views (run
 `top_clock_balance`); its global route has no overflow and its detailed
 route was stopped after two passes (run `top_route`). Neither level has a
@@ -51,7 +53,7 @@ figure names the run or report that made it.
 | Top clock tree | slice pins matched within 10 ps | pins 294.1 to 295.6 ps (1.5 ps apart), spine 547.1 ps mean, 47.5 ps spread | run `top_clock_balance` |
 | Insertion delay, flat | at most 595 ps | 591.6 ps (estimated wires) | `make check-clock-tree` on the clock stages of this pass |
 | Skew, flat | 100 ps, 80 ps in a slice | 123.2 ps, 68.0 ps (estimated wires) | `make check-clock-tree` on the clock stages of this pass |
-| Top static IR drop | 2.0% of the 2.4% | 1.45% VDD, 1.37% VSS (placed, vectorless estimate) | run `top_ir_placed` |
+| Top static IR drop | 2.0% of the 2.4% | 1.45% VDD, 1.37% VSS placed; 2.06% VDD, 1.88% VSS after the tree (vectorless estimates) | runs `top_ir_placed`, `top_clock_balance` |
 | Slice static IR drop | 0.4% of the 2.4% | 0.38% VDD, 0.59% VSS (clock stage, vectorless estimate) | run `slice_ir_grid` |
 | Routed timing, DRC, LVS, routed IR | see the specification | not run | no routed database yet |
 
@@ -128,8 +130,10 @@ layout runs or by reading, and are not resolved yet.
   where they join pins and vias of default width, so the detailed routes
   with wide clock wires stalled (run `slice_route`); without them the leaf
   spread at global route was 91 ps in an earlier pass. The clock stage now
-  sets double spacing alone, whose route was unfinished at the end of the
-  session. The top's detailed route needs more than a session's remainder
+  sets double spacing alone; its route was stopped after two iterations
+  (6,772 violations, none Rect Only), with setup -30.2 ps after repair at
+  global route, where the slot table's clock gates clock 160 ps before
+  some of their launching registers. The top's detailed route needs more than a session's remainder
   (21,044 violations after two passes, run `top_route`).
 * The top was placed and its tree built on the slice's clock-stage views
   (`make slice-clock-views`), whose tree reads 255.6 ps at SS; the routed
@@ -143,9 +147,10 @@ layout runs or by reading, and are not resolved yet.
   leaving the memory response inputs at about -54 ps.
 * The slice's `bist_enable` register drives the write data of all four
   banks through about 20 repeaters (-8.3 ps after repair at global route).
-* The top's drop after the tree read 7.12% VDD on the placed slice views,
-  at the buffers that drive the slices' clock pins; it was not measured on
-  the current tree.
+* The top's drop after the tree reads 2.06% VDD against its 2.0% share
+  (vectorless, clock stage), at the root buffers of the spill packers'
+  gated trees, which stand together in the spine (run `top_clock_balance`,
+  map `runs/top_ir_clock.png`).
 * The slice's drop estimate at the clock stage (0.59% VSS) is over its
   0.4% share at bank 3's east halo edge. The straps were moved 0.3 um off
   the halo in the committed grid, which has not been measured again; its
