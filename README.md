@@ -23,7 +23,7 @@ clock tree and global route without overflow. Its detailed routes with
 double-width clock wires stalled on the kit's Rect Only rule; the route
 with double spacing alone (setup -30.2 ps, hold -8.9 ps after repair at
 global route) had 6,772 violations after two iterations and was stopped
-at the end of the session (run `slice_route`). The top's tree is matched to the
+unfinished (run `slice_route`). The top's tree is matched to the
 slice's own tree through the slices' clock-stage views (run
 `top_clock_balance`); its global route has no overflow and its detailed
 route was stopped after two passes (run `top_route`). Neither level has a
