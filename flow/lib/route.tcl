@@ -19,9 +19,11 @@ proc route_globally {adjustments report} {
   global_route -congestion_iterations 50 -congestion_report_file $report -verbose
 }
 
-# Layers come from set_routing_layers.
+# Layers come from set_routing_layers. The violations are also written
+# after every iteration (the report's name with the iteration's number),
+# so that a run that does not converge can be read before its end.
 proc route_detailed {report} {
-  detailed_route -output_drc $report -verbose 1
+  detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1
 }
 
 # Filler in every gap, so that wells and rails run unbroken along each
