@@ -23,6 +23,9 @@ set slices      [block_instances sor_slice]
 set slice_width  [microns [[[lindex $slices 0] getMaster] getWidth]]
 set slice_height [microns [[[lindex $slices 0] getMaster] getHeight]]
 
+set slice_pitch [expr {floor(($slice_height + $slice_gap_limit) / $slice_step + 1e-6) * $slice_step}]
+set slice_gap   [expr {$slice_pitch - $slice_height}]
+puts [format "floorplan: slice pitch %.3f um, gap %.3f um" $slice_pitch $slice_gap]
 set die_width  [on_grid [expr {2 * $outer_channel + 2 * $slice_width + $spine_width}] 0.054]
 set die_height [on_grid [expr {2 * $edge_margin + 2 * $slice_height + $slice_gap}] 0.27]
 set core_margin 1.08
@@ -40,13 +43,32 @@ source $platform_dir/openRoad/make_tracks.tcl
 set west_x  [on_grid $outer_channel 0.054]
 set east_x  [on_grid [expr {$die_width - $outer_channel - $slice_width}] 0.054]
 set south_y [on_grid $edge_margin 0.27]
-set north_y [on_grid [expr {$die_height - $edge_margin - $slice_height}] 0.27]
+set north_y [on_grid [expr {$south_y + $slice_pitch}] 0.001]
+
 
 foreach slice $slices x [list $west_x $west_x $east_x $east_x] \
         y [list $south_y $north_y $south_y $north_y] orientation {R0 R0 MY MY} {
   place_macro -macro_name [$slice getName] -location [list $x $y] -orientation $orientation -exact
   $slice setPlacementStatus FIRM
 }
+
+# Every signal pin of a slice lies on M4 and must be centred on one of the
+# top's M4 tracks, or the router reaches it only with jogs.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set m4_grid [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0]
+lassign $m4_grid m4_origin m4_count m4_step
+foreach slice $slices {
+  set off_track 0
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_step} { incr off_track }
+  }
+  if {$off_track} {
+    error "floorplan: [$slice getName] has $off_track pins off the M4 tracks"
+  }
+}
+puts "floorplan: every slice pin on an M4 track (step [expr {double($m4_step) / $dbu}] um)"
 
 # The channels between and beside the slices carry wires, the clock trunk
 # and the port buffers. Global placement keeps the spine's logic out of

@@ -27,7 +27,13 @@ set macro_libs  [dict create sor_slice [dict create \
 set spine_width    80.0
 set outer_channel   4.32
 set edge_margin     2.16
-set slice_gap      11.88
+# The slices' pins are on M4, whose tracks repeat every 0.048 um, and the
+# rows every 0.27 um, so the slices stand on a 2.16 um step (both at once)
+# with the widest gap of that step under the 12 um channel limit. North
+# slices 6 nm off the M4 tracks (at a gap of 11.88 um) left every pin of
+# theirs off track, and the detailed route stalled there (run top_route).
+set slice_step      2.16
+set slice_gap_limit 12.0
 set macro_halo      2.0
 
 # ----------------------------------------------------------------------
