@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 THREADS ?= 4
 PYTHON  ?= python3
 
-.PHONY: all ci cases model bench bench-slice covers signoff pictures
+.PHONY: all ci cases model bench bench-slice covers signoff pictures pictures-final
 
 all: ci
 
@@ -66,4 +66,13 @@ runs/top_place.png: build/sor_top/place.odb scripts/layout_png.py
 	klayout -zz -r scripts/layout_png.py -rd layout=build/sor_top/place.def \
 	  -rd lefs=$(CELL_LEF),$(KIT_LEF)/fakeram7_256x32.lef,$(KIT_LEF)/fakeram7_128x64.lef,$(KIT_LEF)/fakeram7_64x256.lef,$(abspath build/sor_slice/views/sor_slice.lef) -rd png=$@
 
+# Routing layers M2 to M7 of each level's GDS
+runs/slice_final.png: build/sor_slice/final.gds scripts/gds_png.py
+	klayout -zz -r scripts/gds_png.py -rd gds=$< -rd png=$@
+
+runs/top_final.png: build/sor_top/final.gds scripts/gds_png.py
+	klayout -zz -r scripts/gds_png.py -rd gds=$< -rd png=$@
+
 pictures: runs/slice_place.png runs/top_place.png
+
+pictures-final: runs/slice_final.png runs/top_final.png

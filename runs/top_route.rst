@@ -152,7 +152,49 @@ stopped in its third pass, to give the slice's route the machine. The top
 route is to be started first in a session of its own, on the routed
 slice's views, with all the machine's threads.
 
-6 Open
+6 Third route: the north slices off the M4 tracks
+=================================================
+
+The route of section 5 was started again on the same databases (commit
+6049702), with the router now writing its violations after every
+iteration. It repeated the second route exactly: 36,189 violations after
+the first pass, 21,044 after the second. The report of the second pass
+(19,362 entries, read with ``scripts/drc_bins.py``) placed them at the
+edges of the two north slices:
+
+::
+
+    4358  Lef58EolKeepOut  M5      4116  Lef58EolKeepOut  M4
+    2026  CutSpacingTable  V4      1291  Short            M5
+    densest 10 um squares: (0,170) 1,222  (170,150) 1,198  (170,170) 1,154
+                           (410,170) 1,151  (0,160) 1,136  (250,160) 797
+
+These squares hold the vertex ports' edge (west slice x 0 to 10, east
+slice x 410 to 420) and the link edge (x 170 and 250) of slices 1 and 3,
+between y 140 and 190, where the pins of the slices' port groups lie.
+The south slices' edges had a tenth of that. All slice pins are on M4.
+A count of the slice pins against the top's M4 tracks (offset 0.012 um,
+pitch 0.048 um) on the clock-stage database gave:
+
+::
+
+    u_slice0  748 on track     u_slice1    0 on track, 748 off by 6 nm
+    u_slice2  748 on track     u_slice3    0 on track, 748 off by 6 nm
+
+The north slices stood at y 117.99 um, on the 0.27 um row grid with the
+planned 11.88 um gap, but 2,413.125 M4 pitches above the south slices.
+Every north pin could be reached only off its track.
+
+The run was stopped in its third pass. The slices now stand on a 2.16 um
+step, the least common multiple of the rows and the M4 pitch, with the
+widest gap of that step under the 12 um channel limit: a pitch of 114.48
+um and a gap of 10.53 um (die 421.254 x 222.75 um). The floorplan stops
+with an error if any slice signal pin is off an M4 track; on the old gap
+it stopped with "u_slice1 has 748 pins off the M4 tracks". The bumps'
+feed points were generated again for the new outline
+(``make top-bump-sources``).
+
+7 Open
 ======
 
 There is no routed top, no final database and no GDS. The places of the
