@@ -229,3 +229,54 @@ minutes) and 6,772 after the second (22.7 minutes), against 17,740 and
 stopped in its third iteration, at the end of the session's time for
 runs, to give CI the machine. The slice's route, final stage, GDS, views
 and sign-off run are to start first in the next session.
+
+7 Fifth pass: the same rule, routed to the end
+==============================================
+
+The fourth pass was run again from its clock stage on 8 threads (``make
+build/sor_slice/route.odb THREADS=8``, commit 6049702), beside the top's
+route on 7 threads. Clock stage and global route repeated the fourth pass
+to the figure (setup +10.0 ps and hold +5.6 ps after the tree; -30.2 ps
+and -8.9 ps after repair at global route). The detailed route ended
+without violations after 22 iterations and 2 hours 27 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 20,378
+     - 19.5
+   * - 1
+     - 6,772
+     - 30.2
+   * - 2
+     - 6,133
+     - 24.7
+   * - 3
+     - 1,333
+     - 18.3
+   * - 4
+     - 806
+     - 7.2
+   * - 5 to 10
+     - 440 to 57
+     - 2.9 to 5.6 each
+   * - 11 to 20
+     - 47 to 3
+     - 0.5 to 4.1 each
+   * - 21
+     - 0
+     - 6.9
+
+The router's reports after each iteration (read with
+``scripts/drc_bins.py``) kept the violations in four 10 um squares after
+the second iteration: left of bank 0's pin edge at (20, 90) with 1,121,
+and along bank 3's pin edge at x 120 to 130 with about 1,350. Those squares
+hold the banks' read multiplexers (mostly OA22x2 and AND4x1) at 37 to
+44% of their area, in front of the banks' M4 pins. Every bank pin lies on
+an M4 track. The wire is 363,073 um long with 399,888 vias; 188,410
+fillers were placed after the route.

@@ -194,7 +194,60 @@ it stopped with "u_slice1 has 748 pins off the M4 tracks". The bumps'
 feed points were generated again for the new outline
 (``make top-bump-sources``).
 
-7 Open
+7 Fourth route: slices on the M4 tracks
+=======================================
+
+The top was placed and clocked again on the new outline (commit c2b3f3c,
+``make top-route SLICE_VIEW_DIR=build/sor_slice/views_clock THREADS=7``),
+beside the slice's route on 8 threads. The placed top had setup -9.9 ps
+and hold -9.8 ps. The tree came out differently on the new placement:
+the spine's registers spread over 73.8 ps (47.5 before), and the loop that
+delays the spine stopped at its guard with the spine's latest register
+at 570.0 ps, leaving the slice pins 20.3 ps after their target of 274.4
+ps (pins 293.9 to 295.6 ps, 1.8 ps apart; spine mean 530.0 ps). After the
+tree and its repairs (3,651 hold buffers, capped at a tenth of the cells)
+setup was -37.8 ps and hold -74.1 ps.
+
+Global routing ended without overflow (M2 21.45%, M3 35.44%, M4 19.01%,
+M5 29.32%, M6 15.86%, M7 17.47%), with setup -73.3 ps (TNS -25,447) and
+hold -79.7 ps (TNS -25,733) on global-route parasitics. The detailed
+route ended without violations after 33 iterations and 1 hour 56
+minutes, with 515,627 um of wire and 452,764 vias:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 20,282 (36,189 before)
+     - 15.9
+   * - 1
+     - 5,566 (21,044 before)
+     - 22.1
+   * - 2
+     - 4,829
+     - 13.4
+   * - 3
+     - 1,536
+     - 8.3
+   * - 4 to 13
+     - 1,089 to 87
+     - 2.3 to 4.3 each
+   * - 14 to 31
+     - 105 to 2
+     - 0.2 to 3.9 each
+   * - 32
+     - 0
+     - 3.2
+
+From the fifth iteration on, the violations stood left of the south
+refill buffer's pin edge (x 180 to 190, y 0 to 20, and y 50 to 60), in
+front of its 521 M4 pins.
+
+8 Open
 ======
 
 There is no routed top, no final database and no GDS. The places of the
