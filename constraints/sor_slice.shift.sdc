@@ -64,11 +64,14 @@ set_output_delay {*}$core -min    0 [all_outputs]
 # Reset
 # ----------------------------------------------------------------------
 # rst_n asserts asynchronously and is registered again inside the slice,
-# so it is bounded to one core period and has no hold check. Its input
+# so it is bounded to one period of the clock that registers it, here the
+# 10 ns shift clock, and has no hold check. (The functional mode's 943 ps
+# bound, taken over with the shift mode's 3 ns output budget, asked the
+# path from rst_n to vin0_ready for -2,057 ps.) Its input
 # delay only names the clock that registers it, without the reference
 # pin of the port budgets: the bound ignores clock latency at the capture
 # end, so a launch at the mean clock arrival would shorten the path from
 # rst_n to vin0_ready and vin1_ready by that arrival (279 ps at SS).
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

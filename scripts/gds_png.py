@@ -4,8 +4,10 @@
 # Usage: klayout -zz -r scripts/gds_png.py -rd gds=BLOCK.gds -rd png=OUT.png
 #          [-rd width=800]
 # Draws the routing layers M2 to M7 of the ASAP7 layer map (GDS layers
-# 20 to 70), each in its own colour, over a white ground. It stops with an
-# error if the layout has none of them.
+# 20 to 70), each in its own opaque colour over a white ground, so that
+# each layer covers the ones below it (M2 blue, M3 green, M4 orange, M5
+# purple, M6 cyan, M7 red). It stops with an error if the layout has none
+# of them.
 
 import klayout.db as db
 import klayout.lay as lay
@@ -24,6 +26,8 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("cell-box-text-visible", "false")
 index = view.load_layout(gds, False)
 layout = view.cellview(index).layout()
 view.max_hier()
@@ -40,7 +44,8 @@ for name, number, colour in LAYERS:
     props.fill_color = colour
     props.frame_color = colour
     props.dither_pattern = 0
-    props.transparent = True
+    props.width = 0
+    props.transparent = False
     view.insert_layer(view.end_layers(), props)
     drawn += 1
 if drawn == 0:

@@ -86,6 +86,18 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and chained after global placement"
 
 # ----------------------------------------------------------------------
+# Ports without a load
+# ----------------------------------------------------------------------
+# The slice has no asynchronous reset, reset bypass or clock mux: its
+# clock gates open on scan_en and its clears are synchronous. test_mode
+# reaches the slice so that both levels have the same test port group
+# (the plan's port groups), and nothing in the slice reads it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no reset bypass or clock mux for test_mode to select; its port stands for the common test port group"
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 [[crossing]]

@@ -1,0 +1,17 @@
+name,figure,value
+sor_slice,bench_cycles,17777
+sor_slice,bench_patch_drain_cycles,32
+sor_slice,bench_patch_gap_cycles,0
+sor_slice,cell_area_um2,3929.05
+sor_slice,core_area_um2,16709.8
+sor_slice,die_area_um2,17289
+sor_slice,excepted_endpoints,52
+sor_slice,exceptions,8
+sor_slice,hold_slack_ns,0.000727
+sor_slice,max_delays_ns,0.943
+sor_slice,period_ns,0.943
+sor_slice,power_mw,31.1487
+sor_slice,setup_slack_ns,-2.28366
+sor_slice,synth_cells,23418
+sor_slice,timed_endpoints,15088
+sor_slice,wire_length_um,363492
