@@ -39,50 +39,15 @@ check_antennas -report_file $reports/route.antenna.rpt
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
-# The slice's abstract covers M1 to M6 to 48 nm past its edges, over its
-# own edge pins, and the router found no access point on the pins that
-# lie off the top's M4 tracks (DRT-0073). The slices are routed as a
-# run-time copy of the abstract whose M3 to M5 obstructions stop 0.5 um
-# inside the edges, and get their own master back afterwards.
-set handle [open $slice_lef]
-set text [read $handle]
-close $handle
-set obstruction [string range $text [string first "  OBS" $text] end]
-set slice_width [microns [[[ord::get_db] findMaster sor_slice] getWidth]]
-set trimmed $obstruction
-foreach layer {M3 M4 M5} {
-  regsub "(LAYER $layer ;\\s*RECT\\s+)\\S+ (\\S+) \\S+ (\\S+) ;" $trimmed \
-    "\\1 0.5 \\2 [format %.3f [expr {$slice_width - 0.5}]] \\3 ;" trimmed
-}
-set text [string map [list $obstruction $trimmed] $text]
-set text [string map {"MACRO sor_slice" "MACRO sor_slice_access" "END sor_slice" "END sor_slice_access"} $text]
-set handle [open $build_dir/sor_slice_access.lef w]
-puts $handle $text
-close $handle
-read_lef -library $build_dir/sor_slice_access.lef
-
-# The timer compares the arcs of the two masters on each swap, so the
-# copy gets the slice's views under its own name.
-foreach {scene corner} {ss SS ff FF} {
-  set handle [open [dict get $macro_libs sor_slice $corner]]
-  set text [read $handle]
-  close $handle
-  set text [string map [list "library (sor_slice_$corner)" "library (sor_slice_access_$corner)" \
-    {cell ("sor_slice")} {cell ("sor_slice_access")}] $text]
-  set handle [open $build_dir/sor_slice_access_$corner.lib w]
-  puts $handle $text
-  close $handle
-  read_liberty -corner $scene $build_dir/sor_slice_access_$corner.lib
-}
-
-set slices [block_instances sor_slice]
-foreach slice $slices {
-  $slice swapMaster [[ord::get_db] findMaster sor_slice_access]
-}
+# The slices' pins lie on the top's M4 tracks (the floorplan checks it),
+# and the router reaches each of them in the plane of M4 from outside the
+# slice, so the slices are routed with their own abstract. (A run-time
+# copy whose M3 to M5 obstructions stopped 0.5 um inside the edges, used
+# while the north slices stood off the tracks, let top wires and vias
+# into the slices. On that copy and the clock stage's abstract, which
+# also left about 1 um open along the slices' north and south edges,
+# sign-off found 17 shorts between top nets and the slices' wires.)
 route_detailed $reports/route.drc.rpt
-foreach slice $slices {
-  $slice swapMaster [[ord::get_db] findMaster sor_slice]
-}
 fill_rows
 
 save_stage route
