@@ -14,29 +14,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 remove_buffers
 
-# Every signal port whose net reaches a standard cell gets a buffer of its
-# own beside the port, so that no port meets logic directly; ports wired
-# to slice or memory pins alone keep their direct wire. The buffers are
-# kept from later repairs.
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-  if {[$bterm getName] in {clk reg_clk}} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} { set logic 1; break }
-  }
-  if {!$logic} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  set name portbuf_[llength $port_buffers]
-  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name $name \
-    -location [list [microns $x] [microns $y]]
-  lappend port_buffers $name
-}
-puts "place: [llength $port_buffers] port buffers"
-set_dont_touch [get_cells $port_buffers]
-
+# The port buffers of global placement are kept (dont_touch) through
+# the buffer removal and repairs.
 repair_design -slew_margin 20 -cap_margin 20
 
 # ----------------------------------------------------------------------
