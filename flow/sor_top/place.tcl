@@ -12,10 +12,17 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------
-remove_buffers
-
-# The port buffers of global placement are kept (dont_touch) through
-# the buffer removal and repairs.
+# Synthesis' buffers go, so that repair buffers each net afresh. The port
+# buffers of global placement stay: remove_buffers took them out in spite
+# of dont_touch, so it is given the other buffers by name (an empty list
+# would strip every buffer).
+set synthesis_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match portbuf_* [$inst getName]]} continue
+  if {[string match BUF* [[$inst getMaster] getName]]} { lappend synthesis_buffers [$inst getName] }
+}
+puts "place: [llength $synthesis_buffers] synthesis buffers removed"
+if {[llength $synthesis_buffers]} { remove_buffers {*}$synthesis_buffers }
 repair_design -slew_margin 20 -cap_margin 20
 
 # ----------------------------------------------------------------------
