@@ -33,3 +33,7 @@ top_clock_balance,sor_top,clock,-81.1,-472.5,-54.4,,,6331.0
 top_route,sor_top,route,-103.1,-48384.6,-65.0,0,21044,6331.0
 slice_route,sor_slice,route,-274.4,-113755.9,-62.0,0,,3888.7
 slice_route,sor_slice,route,-30.2,-634.8,-8.9,0,6772,4013.8
+slice_route,sor_slice,route,-30.2,-634.8,-8.9,0,0,3929.0
+signoff_first_pass,sor_slice,final,-48.2,-486.9,0.7,0,0,3929.0
+top_route,sor_top,route,-73.3,-25447.1,-79.7,0,0,6118.1
+signoff_first_pass,sor_top,final,-100.2,-36470.3,-70.6,0,17,6118.1

@@ -8,10 +8,26 @@ sor_slice,die_area_um2,17289
 sor_slice,excepted_endpoints,52
 sor_slice,exceptions,8
 sor_slice,hold_slack_ns,0.000727
-sor_slice,max_delays_ns,0.943
+sor_slice,max_delays_ns,10.943
 sor_slice,period_ns,0.943
 sor_slice,power_mw,31.1487
-sor_slice,setup_slack_ns,-2.28366
+sor_slice,setup_slack_ns,-0.048197
 sor_slice,synth_cells,23418
 sor_slice,timed_endpoints,15088
 sor_slice,wire_length_um,363492
+sor_top,bench_cycles,17777
+sor_top,bench_patch_drain_cycles,32
+sor_top,bench_patch_gap_cycles,0
+sor_top,cell_area_um2,6118.12
+sor_top,core_area_um2,92447.9
+sor_top,die_area_um2,93834.3
+sor_top,excepted_endpoints,484
+sor_top,exceptions,16
+sor_top,hold_slack_ns,-0.070603
+sor_top,max_delays_ns,0.943
+sor_top,period_ns,0.943
+sor_top,power_mw,162.347
+sor_top,setup_slack_ns,-0.100191
+sor_top,synth_cells,26981
+sor_top,timed_endpoints,38200
+sor_top,wire_length_um,515627

@@ -250,11 +250,11 @@ front of its 521 M4 pins.
 8 Open
 ======
 
-There is no routed top, no final database and no GDS. The places of the
-violations were not reported, since the router writes them only at its
-end. Global use is low, so the violations are expected in the spine,
-which holds the top's logic, 3,799 hold buffers and the clock trees at
-its highest density. The slice's abstract must leave its edge pins
-reachable, and the north slices should stand on the M4 grid. The signal
-wires that reach the pins also pass through the 48 nm of obstruction
-past the slice's edge, which the sign-off router check will read.
+The routed top of section 7 went to GDS and its full sign-off run (run
+``signoff_first_pass``), which found top wires inside the slices' pin
+edges. The next route reads the routed slice's views and an abstract
+that covers M3 and M5 to the slices' edges, and has port buffers; it was
+started at the end of this pass (commit 604a272) and has no result here.
+The spine's tree spread (73.8 ps) and the spine's guard at 560 ps left
+the slice pins 20.3 ps late, which adds to the skew across the
+hierarchy.

@@ -107,14 +107,22 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "both resets are held high while the chains shift"
 
+# Synthesis names the handshake's registers after the wires between the
+# register front and the register file (cross_*), and each domain's reset
+# state after its reset wire (core_reset_n, reg_reset_n).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_front.request", "u_registers.ack", "u_core_reset.stage2", "u_reg_reset.stage2"]
-reason = "request and acknowledge of the four-phase register handshake, and each domain's reset state"
+from   = ["cross_req", "cross_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_reset_n", "reg_reset_n"]
+reason = "each domain's reset state reaches the other domain through the handshake's two-stage synchronizer, which it clears"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_front.write", "u_reg_front.address", "u_reg_front.write_data", "u_registers.error", "u_registers.read_data"]
+from   = ["cross_write", "cross_addr", "cross_wdata", "cross_err", "cross_rdata"]
 reason = "address, data and direction are held from request to acknowledge and read only after the synchronized handshake"
 
 # ----------------------------------------------------------------------

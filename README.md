@@ -16,19 +16,24 @@ the vertex ports on the west edge and the links to the top on the east edge.
 
 ## Status
 
-The design is not signed off. RTL, bench, coverage, constraints and the
-flow through the clock tree are complete for both levels, and the RTL is
-frozen at commit 9a0ee6f (doc/plan.rst section 9.3). The slice has its
-clock tree and global route without overflow. Its detailed routes with
-double-width clock wires stalled on the kit's Rect Only rule; the route
-with double spacing alone (setup -30.2 ps, hold -8.9 ps after repair at
-global route) had 6,772 violations after two iterations and was stopped
-unfinished (run `slice_route`). The top's tree is matched to the
-slice's own tree through the slices' clock-stage views (run
-`top_clock_balance`); its global route has no overflow and its detailed
-route was stopped after two passes (run `top_route`). Neither level has a
-GDS or a full sign-off run yet. Every open item is listed in
-`signoff/pending`.
+The design is not signed off. Both levels have been taken to GDS and
+given a full sign-off run in both modes at every corner (run
+`signoff_first_pass`). The RTL is frozen at commit 9a0ee6f (doc/plan.rst
+section 9.3).
+
+- The slice routes without violations (run `slice_route`, section 7) and
+  its run is SIGNOFF OPEN: drc, lvs, routing, IR drop, power, gate-level
+  simulation and equivalence pass; setup (-48.2 ps at SS, 18 endpoints),
+  clock port skew and slew, electrical slew and one reset crossing stay
+  open in `signoff/pending`.
+- The top routes without router violations (run `top_route`, section 7)
+  and its run fails on the slices' pin edges (routing, LVS and DRC: top
+  wires inside the slices' edges, through a run-time copy of the slice's
+  abstract), on setup (-100.2 ps) and hold (-70.6 ps), clock-pin slew and
+  port buffers. The abstract, the port buffers and the slice views were
+  changed for the next top route, which has no result yet.
+
+Every open item is listed in `signoff/pending`.
 
 The following table gives the targets against the measured results. Each
 figure names the run or report that made it.
@@ -44,20 +49,25 @@ figure names the run or report that made it.
 | Mutants caught | 26 of 30, 14 of 20 | top 26 and 19; slice 27 and 15 | sign-off mutants |
 | Slice placed setup WNS at SS, 943 ps | -47 ps or better | +18.5 ps | run `slice_ir_grid` |
 | Top placed setup WNS at SS, 943 ps | -47 ps or better | -29.1 ps | run `top_ir_placed` |
-| Slice utilization | 54% | 54.4% placed, 56.9% after the tree | runs `slice_ir_grid`, `slice_clock_tree` |
-| Slice outline | 1.6:1 | 166.32 x 103.95 um | `checks/final_targets.tcl` on the clock stage |
-| Channels between slices | at most 12 um | 11.88 um | `checks/final_targets.tcl` on the clock stage |
-| Scan chains | about 600 flip-flops | 49 chains, at most 513, all shifted | `make own-sim-checks` on the clock-stage netlists |
-| SLVT share | at most 28% | slice 19.7%, top 15.9%, whole 18.7% | `checks/final_targets.tcl` on the clock stage |
-| Slice clock tree | 250 ps, 60 ps spread | 284.7 ps mean at SS, 44.8 ps spread (placement estimate) | run `slice_route`, clock stage |
-| Top clock tree | slice pins matched within 10 ps | pins 294.1 to 295.6 ps (1.5 ps apart), spine 547.1 ps mean, 47.5 ps spread | run `top_clock_balance` |
-| Insertion delay, flat | at most 595 ps | 591.6 ps (estimated wires) | `make check-clock-tree` on the clock stages of this pass |
-| Skew, flat | 100 ps, 80 ps in a slice | 123.2 ps, 68.0 ps (estimated wires) | `make check-clock-tree` on the clock stages of this pass |
-| Top static IR drop | 2.0% of the 2.4% | 1.45% VDD, 1.37% VSS placed; 2.06% VDD, 1.88% VSS after the tree (vectorless estimates) | runs `top_ir_placed`, `top_clock_balance` |
-| Slice static IR drop | 0.4% of the 2.4% | 0.38% VDD, 0.59% VSS (clock stage, vectorless estimate) | run `slice_ir_grid` |
-| Routed timing, DRC, LVS, routed IR | see the specification | not run | no routed database yet |
+| Slice utilization | 54% (within 4 points) | 54.4% placed, 57.7% routed | run `slice_ir_grid`; `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
+| Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
+| Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `signoff_first_pass` |
+| Scan chains | about 600 flip-flops | 49 chains, at most 513, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `signoff_first_pass` |
+| SLVT share | at most 28% | slice 19.2%, top 15.1%, whole 18.3% | `checks/final_targets.tcl` on the final databases, run `signoff_first_pass` |
+| Slice clock tree | 250 ps, 60 ps spread | 276.1 ps mean at SS, 86.2 ps skew | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), run `signoff_first_pass` |
+| Top clock tree | slice pins matched within 10 ps | pins 293.9 to 295.6 ps (1.8 ps apart), spine 530.0 ps mean, 73.8 ps spread, pins 20.3 ps after their target | run `top_route`, section 7 |
+| Insertion delay, flat | at most 595 ps | 596.3 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `signoff_first_pass` |
+| Skew, flat | 100 ps, 80 ps in a slice | 200.4 ps, 124.1 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `signoff_first_pass` |
+| Cells, all levels | about 110,000 | 110,056 | sign-off `all_levels_cells`, run `signoff_first_pass` |
+| Slice routed setup and hold at SS | 0 ps | -48.2 ps, +0.7 ps | run `signoff_first_pass` |
+| Top routed setup and hold | 0 ps | -100.2 ps at SS, -70.6 ps at FF | run `signoff_first_pass` |
+| Slice DRC, LVS, routing | clean | clean (0 markers, 0 shorts, 0 router violations) | run `signoff_first_pass` |
+| Top DRC, LVS, routing | clean | 17 markers, 17 shorts, 441 rule violations, all at the slices' pin edges | run `signoff_first_pass` |
+| Slice static IR drop, routed | 0.4% of the 2.4% | 0.28% VDD, 0.30% VSS | run `signoff_first_pass` (sign-off ir) |
+| Top static IR drop, routed | 2.0% of the 2.4% | 1.94% VDD, 1.86% VSS | run `signoff_first_pass` (sign-off ir) |
+| Power at SS, workload | see the specification | slice 31.15 mW, top 162.3 mW | run `signoff_first_pass` (sign-off power) |
 
-The figures come from the runs and reports named in the table: the clock-tree rows from the runs of commits 0d8536d to the current one, the rest as landed in commit d73ec2a (the top cell count from commit a4b26b9).
+The figures come from the runs and reports named in the table. The rows of run `signoff_first_pass` come from the sign-off runs of commit 4789740 (top) and ec8faf4 (slice) and the own checks on their netlists; the top clock tree from run `top_route` (commit c2b3f3c); the rest as landed in commit d73ec2a (the top cell count from commit a4b26b9).
 
 ![Placed top](runs/top_place.png)
 
@@ -93,6 +103,8 @@ Other targets:
 | `make slice-clock`, `slice-route`, `slice-final`, `slice-gds`, `slice-views` | slice stages after placement, the GDS and the timing views with the slice tree's mean arrival (one corner a session) |
 | `make slice-clock-views` | early views of the slice's clock stage, with which the top can be placed and routed while the slice routes (`SLICE_VIEW_DIR=build/sor_slice/views_clock`) |
 | `python3 scripts/ir_png.py CSV PNG --supply V` | map picture of a static drop result (`--ground` for VSS) |
+| `make pictures-final` | pictures of each level's routed GDS (`runs/slice_final.png`, `runs/top_final.png`) |
+| `python3 scripts/drc_bins.py REPORT` | the detailed router's violations by type, layer, 10 um square and net (the route writes a report after every iteration) |
 | `make top-ir`, `top-clock`, `top-route`, `top-final`, `top-gds` | the top's placed drop from the bumps and its stages after placement |
 | `make top-bump-sources` | writes `signoff/sor_top.sources.toml`, sign-off's feed points under the bumps, from the floorplan's grid |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
@@ -125,37 +137,32 @@ committed files.
 These were found by the bench, the protocol models, the mutant runs, the
 layout runs or by reading, and are not resolved yet.
 
-* Neither level is routed to a clean database yet. On the slice, double
-  width on the clock wires breaks the kit's Rect Only rule on M4 and M5
-  where they join pins and vias of default width, so the detailed routes
-  with wide clock wires stalled (run `slice_route`); without them the leaf
-  spread at global route was 91 ps in an earlier pass. The clock stage now
-  sets double spacing alone; its route was stopped after two iterations
-  (6,772 violations, none Rect Only), with setup -30.2 ps after repair at
-  global route, where the slot table's clock gates clock 160 ps before
-  some of their launching registers. The top's detailed route needs more than a session's remainder
-  (21,044 violations after two passes, run `top_route`).
+* The top's routed database of this pass has top wires and vias inside
+  the slices' pin edges, where a run-time copy of the slice's abstract
+  opened M3 to M5 for pin access: 441 routing rule violations, 17 LVS
+  shorts and 17 DRC markers at sign-off (run `signoff_first_pass`). The
+  abstract now covers M3 and M5 to the edges and M4 to the pins' depth;
+  the top's route on it has no result yet.
 * The top was placed and its tree built on the slice's clock-stage views
-  (`make slice-clock-views`), whose tree reads 255.6 ps at SS; the routed
-  views may differ. The spine's tree starts behind five delay buffers to
-  meet the slices, and flat skew across the hierarchy still reads 123.2 ps
-  against 100 ps with estimated wires.
-* The top's memory request register loads through a clock gate whose
-  enable depends on `mem_req_ready` (425 ps input budget), while the gate
-  clocks 185 ps before the registers' mean: -81.1 ps at the clock stage.
-  Hold repair at the top's clock stage stops at its cap (3,666 buffers),
-  leaving the memory response inputs at about -54 ps.
+  (255.6 ps at SS); the routed slice reads 267.3 ps. The spine's tree
+  spread 73.8 ps, and the guard on its latest register (560 ps) left the
+  slice pins 20.3 ps late. Flat, the insertion reads 596.3 ps against 595
+  and the skew 200.4 ps across the hierarchy and 124.1 ps within a slice
+  (run `signoff_first_pass`).
+* Top setup misses by 100.2 ps at SS from the directory's done flags to
+  the patch directory's address, and hold by 70.6 ps at FF on the memory
+  response inputs, where hold repair stops at its cap of a tenth of the
+  cells. A clock gate on the memory request register takes its enable
+  from `mem_req_ready` and clocks early (-81.1 ps at an earlier clock
+  stage).
+* The slice misses setup by 48.2 ps after its ECO stage, which had met
+  +4.0 ps before the ECO's own route; its port skew (58.1 ps against
+  47.2), clock-pin slew (82.1 ps at TT on 7 pins) and data slew (58 pins,
+  at the banks' data inputs) are open. `rst_n` reaches clock-gate enables
+  through the vertex ports' ready cut, which the reset crossing rule does
+  not allow.
 * The slice's `bist_enable` register drives the write data of all four
-  banks through about 20 repeaters (-8.3 ps after repair at global route).
-* The top's drop after the tree reads 2.06% VDD against its 2.0% share
-  (vectorless, clock stage), at the root buffers of the spill packers'
-  gated trees, which stand together in the spine (run `top_clock_balance`,
-  map `runs/top_ir_clock.png`).
-* The slice's drop estimate at the clock stage (0.59% VSS) is over its
-  0.4% share at bank 3's east halo edge. The straps were moved 0.3 um off
-  the halo in the committed grid, which has not been measured again; its
-  floorplan reports 110 missing M4 to M5 vias (PDN-0110) where an M5
-  strap only touches bank 0's supply bar at x = 31.13 um.
+  banks through about 20 repeaters.
 * The model cases `head_busy` and `pipeline_bypass` are never reached from
   the ports, so `make covers` fails runs `full` and `spill`; the rule of
   `buffer_order` is redundant in the RTL, since the head control's in-order
