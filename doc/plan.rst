@@ -890,7 +890,12 @@ vertex wires, the clock trunk and the port buffers.
 The channel between the slices of a column is 12.15 um (45 rows), which
 misses the limit of 12 um. The target check fails on it for both columns, in
 the floorplan and in the placed top, and passes on everything else. With 44
-rows (11.88 um) the channel meets the limit and the die is 224.10 um high.
+rows (11.88 um) the channel met the limit, but the north slices then stood
+6 nm off the top's M4 tracks, on which all slice pins lie, and the top's
+detailed route stalled at their pins (run ``top_route``, section 6). The
+slices now stand on a 2.16 um step, which the rows (0.27 um) and the M4
+pitch (0.048 um) both divide: the channel is 10.53 um (39 rows) and the die
+is 222.75 um high.
 
 The spine memories are centered in the spine with their pins facing west,
 below a capture zone of 40 um for the output merge, and 6 um apart. The
