@@ -37,3 +37,5 @@ slice_route,sor_slice,route,-30.2,-634.8,-8.9,0,0,3929.0
 signoff_first_pass,sor_slice,final,-48.2,-486.9,0.7,0,0,3929.0
 top_route,sor_top,route,-73.3,-25447.1,-79.7,0,0,6118.1
 signoff_first_pass,sor_top,final,-100.2,-36470.3,-70.6,0,17,6118.1
+top_route,sor_top,clock,-14.9,,-28.5,,,
+top_route,sor_top,route,,,,167,,

@@ -136,6 +136,6 @@ own wires. The changes for the next top route (commits 97a17cb to
 6 Open
 ======
 
-The top route with these changes was started at the end of this pass and
-has no result here. Every failing item is in ``signoff/pending`` with its
+The top route with these changes stopped at global routing with 167
+overflows beside the south refill buffer (run ``top_route``, section 8). Every failing item is in ``signoff/pending`` with its
 figure.

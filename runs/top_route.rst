@@ -247,14 +247,35 @@ From the fifth iteration on, the violations stood left of the south
 refill buffer's pin edge (x 180 to 190, y 0 to 20, and y 50 to 60), in
 front of its 521 M4 pins.
 
-8 Open
+8 Fifth route: the routed slice's views and port buffers
+========================================================
+
+The top was placed and clocked again (commit 604a272, ``make top-route
+THREADS=8``) on the routed slice's views, with the abstract that covers
+M3 and M5 to the slices' edges and M4 to the pins' depth, and with a
+buffer on each of the 905 signal ports that meet logic, inserted before
+global placement (892 left after placement). Placement had setup -1.8 ps
+and hold -2.0 ps. The tree again stopped at the spine's guard: slice pins
+31.1 ps after their target of 263.6 ps (spine mean 530.9 ps, spread 67.7
+ps, slice tree 267.3 ps). After the tree and its repairs (3,701 hold
+buffers) setup was -14.9 ps and hold -28.5 ps.
+
+Global routing ended with 167 overflows (M4 61, M2 41, M6 41, M5 21, M7
+3) and stopped the stage (GRT-0116), so no detailed route was started.
+All 22 congested gcells stand in one column at x 185.8 to 186.4 um, y 0
+to 14 um: between the west slices' edge and the south refill buffer,
+under which the memory ports lie, on the nets of ``mem_rsp_data``, the
+refill data and their buffers. Without port buffers (section 7) the same
+place had no overflow. The slice pins also arrive too late for the
+insertion limit: at about 295 ps, with the slice's own tree up to about
+300 ps, the slices' registers reach 596 ps from the port, so the slice
+branch has to get faster before the spine can be balanced to them.
+
+9 Open
 ======
 
 The routed top of section 7 went to GDS and its full sign-off run (run
 ``signoff_first_pass``), which found top wires inside the slices' pin
-edges. The next route reads the routed slice's views and an abstract
-that covers M3 and M5 to the slices' edges, and has port buffers; it was
-started at the end of this pass (commit 604a272) and has no result here.
-The spine's tree spread (73.8 ps) and the spine's guard at 560 ps left
-the slice pins 20.3 ps late, which adds to the skew across the
-hierarchy.
+edges. The route of section 8 has no detailed route: the memory ports'
+buffers and wires need room beside the south refill buffer, and the slice
+branch a shorter latency.

@@ -31,7 +31,8 @@ section 9.3).
   wires inside the slices' edges, through a run-time copy of the slice's
   abstract), on setup (-100.2 ps) and hold (-70.6 ps), clock-pin slew and
   port buffers. The abstract, the port buffers and the slice views were
-  changed for the next top route, which has no result yet.
+  changed for the next top route, whose global route overflowed beside
+  the south refill buffer (run `top_route`, section 8).
 
 Every open item is listed in `signoff/pending`.
 
@@ -142,7 +143,9 @@ layout runs or by reading, and are not resolved yet.
   opened M3 to M5 for pin access: 441 routing rule violations, 17 LVS
   shorts and 17 DRC markers at sign-off (run `signoff_first_pass`). The
   abstract now covers M3 and M5 to the edges and M4 to the pins' depth;
-  the top's route on it has no result yet.
+  the top's global route on it, with port buffers, overflowed in 22
+  gcells beside the south refill buffer, where the memory ports' wires
+  and buffers meet (167 overflows, run `top_route`, section 8).
 * The top was placed and its tree built on the slice's clock-stage views
   (255.6 ps at SS); the routed slice reads 267.3 ps. The spine's tree
   spread 73.8 ps, and the guard on its latest register (560 ps) left the
