@@ -41,7 +41,7 @@ foreach gate [block_instances ICG*] {
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # Each bank gets a buffer of its own beside its clock pin, fed from the
 # net above the nearest leaf of the register tree, so that it arrives with
@@ -88,13 +88,19 @@ foreach bank $banks {
 insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_SL \
   -location [list [expr {$die_width - 1.8}] 2.0] -buffer_name clkbuf_pin -net_name clk_pin
 
-# Clock wires at twice the spacing. Twice the width as well halved the
-# spread at global route (91 to 44 ps), but the kit's M4 and M5 take
-# only plain rectangles, and the wide wires' joins with pins and vias
-# broke that rule: detailed routes with wide clock wires stalled at
-# hundreds of Rect Only violations on M4 and M5 (run slice_route).
-create_ndr -name clock_wide -spacing {M4 0.048 M5 0.048 M6 0.064}
-assign_ndr -ndr clock_wide -all_clocks
+# The wire from the pin's buffer to the root crosses half the slice: on the
+# global routes it put 237 ps between the two. Repeaters every 50 um took
+# the root to 159 ps after the port (run slice_route, section 9).
+repair_clock_nets -max_wire_length 50
+
+# Clock wires keep the default rule. Wide wires stalled the detailed
+# route on the kit's plain-rectangle rule for M4 and M5 (run slice_route,
+# sections 3 to 7). With twice the spacing, on every clock net or on the
+# builder's own choice of nets, the netlist with the reset synchronizer
+# stopped the global router (GRT-0229) or left the clock nets detouring
+# around the rule's wider tracks: registers clocked 247 to 502 ps after
+# the port on the global routes, against 298 to 364 ps at placement
+# (run slice_route, section 9).
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

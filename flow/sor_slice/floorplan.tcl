@@ -45,6 +45,23 @@ foreach bank $banks x $bank_x orientation {MY R0 MY R0} {
   $bank setPlacementStatus FIRM
 }
 
+# No cells in the strips above and below the two middle banks. The banks
+# block M1 to M4, so these strips carry every horizontal M2 and M4 wire
+# between the channels. With cells in them, the read multiplexers of the
+# page link table sat in the northern strip between their registers in
+# the west zone and east of bank 2, and the global route ended with 279
+# overflows above bank 1 (run slice_route, section 9).
+set middle_banks [lrange $banks 1 2]
+set strip_x0 [microns [[[lindex $middle_banks 0] getBBox] xMin]]
+set strip_x1 [microns [[[lindex $middle_banks 1] getBBox] xMax]]
+set bank_top [microns [[[lindex $middle_banks 0] getBBox] yMax]]
+set strips [list [list $strip_x0 $bank_top $strip_x1 $core_top] \
+  [list $strip_x0 $core_margin $strip_x1 $bank_y]]
+foreach strip $strips {
+  create_blockage -region $strip
+}
+puts "floorplan: strips x $strip_x0 to $strip_x1 kept free of cells"
+
 
 # ----------------------------------------------------------------------
 # Pins
@@ -76,6 +93,22 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The tap command cuts the rows in the strips but still puts tap cells
+# there, outside any row; they are taken out again.
+set removed 0
+foreach inst [block_instances TAPCELL*] {
+  lassign [$inst getLocation] x y
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {[microns $x] >= $x0 && [microns $x] < $x1 && [microns $y] >= $y0 && [microns $y] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "floorplan: $removed tap cells taken out of the strips"
 
 # ----------------------------------------------------------------------
 # Scan flip-flops

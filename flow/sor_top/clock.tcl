@@ -181,7 +181,7 @@ estimate_parasitics -placement
 # The builder groups sinks on both sides of the spine's memories, and
 # their buffers, placed over a memory, were legalized into the gaps
 # between the memories, up to 68 um from their sinks: the clock pins read
-# up to 153 ps of slew at SS (run top_route, section 10). Each leaf with
+# up to 153 ps of slew at SS (run top_route, section 9). Each leaf with
 # pins slower than 45 ps gets buffers beside its sinks.
 set slow_leaves [slow_clock_leaves 45.0]
 set split [split_clock_leaves $slow_leaves]
@@ -342,7 +342,7 @@ report_clock_arrivals $reports/clock.arrivals.rpt
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Plain buffers here: with the kit's hold buffers (repair_hold), the same
 # cap of 3,708 buffers left 52 of them without a legal site (DPL-0036,
-# trial of this stage in run top_route, section 10). The routed top's ECO
+# trial of this stage in run top_route, section 9). The routed top's ECO
 # repairs the rest with them.
 catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 10} message
 puts "clock: $message"

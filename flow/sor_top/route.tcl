@@ -16,8 +16,13 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------
 # The slices block M1 to M6, so wires that cross them have M7 alone, and
-# M7 also carries a supply pair every 5.4 um.
-set adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
+# M7 also carries a supply pair every 5.4 um. No layer keeps tracks in
+# reserve: the routes use 20% of the resources, and with the reserves of
+# the slice (M2 25% down to M7 5%) the repair below stopped in the
+# incremental global route with GRT-0228, an edge's usage at 65535 (the
+# counter wrapped below zero) beside the spill directory's SRAM; without
+# them it ran through (run top_route, section 11).
+set adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 route_globally $adjustments $reports/route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global
@@ -25,9 +30,15 @@ report_stage route_global
 # ----------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------
-# Setup repair inside an incremental global route stopped with GRT-0228
-# (an edge's usage read 65535, the counter's limit), so the top goes to
-# detailed routing with the repairs of the clock stage.
+# Slew, setup and hold against the global routes. The kit's hold buffers
+# (repair_hold) keep the count down where the spine is dense.
+repair_incrementally {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_hold -hold_margin 5 -max_buffer_percent 10
+}
+estimate_parasitics -global_routing
+report_stage route_repair
 
 # ----------------------------------------------------------------------
 # Antennas
