@@ -49,3 +49,7 @@ slice_route,sor_slice,route,,,,279,,3964.3
 signoff_second_pass,sor_top,final,-237.8,-111247.6,-58.4,0,0,6108.1
 top_route,sor_top,clock,-63.6,-605.6,-40.0,,,
 top_route,sor_top,route,-67.7,-10054.1,-45.7,0,,
+slice_route,sor_slice,groute,-190.6,-10560.8,-64.7,0,,4029.6
+slice_route,sor_slice,groute_repair,-46.0,-156.9,7.3,0,,4131.7
+top_route,sor_top,groute,-68.2,-9149.4,-39.1,0,,6328.2
+top_route,sor_top,groute_repair,-59.8,-1006.2,4.5,0,,6644.3

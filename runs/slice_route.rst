@@ -340,3 +340,142 @@ in the same outline, and the global router stops on the clock rule there;
 with the old netlist, the repair's incremental route can stop as well.
 Neither was solved in this pass; the slice of run ``signoff_first_pass``
 (old RTL) stays the slice that the top reads.
+
+9 The changed netlist routed globally: strips, clock rule, reserves
+===================================================================
+
+Trials in scratch folders on the netlist of section 8 (24,310 cells),
+each judged at global route. Placement was the same in all trials
+without the strips (setup +7.3 ps, hold -9.5 ps, 27,898 instances,
+54.9%), equal to that of the clean run of commit 134c077; the routes
+repeat exactly from run to run (the top's case below stopped at the same
+gcell on 1, 4 and 8 threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Trial
+     - Overflow
+     - Clock arrivals on global routes (ps)
+     - Setup, hold on global routes (ps)
+   * - v1: builder's own clock rule (90 nets), none added
+     - 129 (M2 29, M4 46, M5 8, M6 46)
+     - not reached
+     - not reached
+   * - v3: no clock rule at all
+     - 279 (M5 166, M6 55, M4 37, M2 20, M3 1)
+     - not reached
+     - not reached
+   * - v5: v3 with reserves M2 15%, M3 10%, M4 5%, M5 5%, M6 0
+     - 0 (10 extra iterations)
+     - 375.8 to 511.4
+     - -207.3, -102.0
+   * - v4: v3 with no cells in the strips over banks 1 and 2
+     - 0 (12 extra iterations)
+     - (not read)
+     - -178.7, -119.0
+   * - v7: strips, rule on every clock net (the committed tree)
+     - 0 (34 extra iterations)
+     - 247.7 to 501.8 (hold paths)
+     - -633.3, -206.1
+   * - v8: v4 with repeaters on clock wires over 50 um
+     - 0
+     - 347.8 to 546.2
+     - (not read)
+   * - v9: v8 with the smaller reserves of v5
+     - 0
+     - 344.1 to 470.4
+     - -190.6, -64.7
+
+Causes read from the reports and the database:
+
+* Congestion (v3): the overflow lay above bank 1's north-west corner and
+  in the strips above and below banks 1 and 2 (x 70 to 100 um). Of the
+  535 nets over the northern overflow, most are the page link table's:
+  ``u_pages.link[*].next_page`` registers in the west zone (x 8 to 45 um)
+  and east of bank 2 (x 96 to 111 um), their read multiplexers (OA22x2)
+  placed in the northern strip between x 50 and 100 um, and select lines
+  driven from x 110 to 123 um with seven sinks each along the strip. The
+  banks block M1 to M4, so the strips are the only M2 and M4 path
+  between the channels, and cells in them take those tracks. The
+  floorplan now keeps both strips over banks 1 and 2 free of cells
+  (placement blockages; the tap command cut the rows there but still put
+  54 tap cells in them, which the floorplan takes out). v4 placed with
+  setup -21.3 ps, hold -9.3 ps, 27,969 instances.
+* GRT-0229 (section 8): 25 BUFx24 clock buffers stood in one column at
+  x 125.4 um beside bank 3, where the builder had put the roots of the
+  slot table's 32 gated trees and of other trees, inside the bank, and
+  legalization moved them to its edge; their nets carried the clock rule.
+  This version's builder also puts its own rule on some clock nets by
+  default (90 nets with 43 rules in v1); the global router then dropped
+  the rule from nets to reduce congestion (GRT-0273). With the rule on
+  every clock net and the strips free (v7) the route had no overflow, but
+  the clock nets detoured around the rule's wider tracks: setup -633 ps.
+  The tree now has no rule (``-apply_ndr none``, no ``assign_ndr``).
+* Clock latency (v5 probe, worst register ``u_slots.counts[64]``): the
+  wire from the pin's buffer at the die's corner to the root buffer
+  carried 58.4 fF and took 237.1 ps; the gated trees' ICGs are fed from
+  buffers with 12 loads and 55 fF (137.6 ps to the ICG output in v8).
+  ``repair_clock_nets -max_wire_length 50`` after the pin's buffer put 42
+  repeaters on 33 clock nets (clock stage: arrivals 321.9 to 402.9 ps,
+  slew at most 50.2 ps, against 298.2 to 364.2 ps and 117.6 ps without);
+  the root then came 159.1 ps after the port (v8) or 193.6 ps (v9).
+* Reserves: with the smaller reserves (v9 against v8) the latest
+  register's clock came 76 ps earlier on the global routes.
+
+Repair on the global routes (the stage's ``repair_incrementally``) ran
+through without GRT-0228 or GRT-0229 in v4 (setup -18.7 ps, hold
+-44.4 ps, 34,687 instances, 59.3%), v5 (setup -42.5 ps, hold +6.2 ps,
+1,564 hold buffers, 33,706 instances) and v9 (setup -46.0 ps with -156.9
+ps in all, hold +7.3 ps, 32,914 instances, 58.3%). The committed flow
+(commit cdf43ed) is v9: strips, no clock rule, repeaters on clock wires
+over 50 um, reserves M2 15%, M3 10%, M4 5%, M5 5%, M6 0. Its detailed
+route runs in the clean ``make signoff`` of that commit (run
+``make_signoff``, section 2). The clock spread on global routes (126 ps
+in v9) is far above the 80 ps target within a slice; it is not solved
+here.
+
+An in-session way back from GRT-0228 was tried on the top's case: after
+the error was caught, ``global_route -end_incremental`` aborted the
+program (an assertion in the router's congestion report). A stage that
+meets the error therefore fails; the flow avoids it by the settings
+above, not by a retry.
+
+10 Detailed route: the reserves again
+=====================================
+
+The clean ``make signoff`` of commit cdf43ed (``THREADS=8``) reproduced
+trial v9 to the end of the repair on global routes (placement setup
+-21.3 ps, hold -9.3 ps, 27,969 instances; clock stage arrivals 321.9 to
+402.9 ps, slew at most 50.2 ps; after the repair setup -46.0 ps, hold
++7.3 ps, 32,914 instances), and went on to detailed routing. Its
+violations by iteration:
+
+    22969 10690 10086 4935 3936 3461 3120 3029 2676 2481 1936 1473
+    1318 1165 884 759 699 3229
+
+After the 14th iteration, 1,165 remained, all in two places: the west
+edge (x 0 to 10 um, y 30 to 70 um; 669), where the vertex ports' input
+buffers stand at up to 73% of the area beside the M5 straps' via stacks,
+and the south end of the channel between banks 2 and 3 (x 110 to 130 um,
+y 0 to 20 um; 495), next to the cell-free southern strip. Most were
+end-of-line keep-outs, shorts and spacing on M2 to M5.
+
+Trial S1, the same clock-stage database routed with the former reserves
+(M2 25%, M3 20%, M4 10%, M5 10%, M6 5%) on 3 threads: global route
+without overflow after 13 extra iterations, setup -216.0 ps and hold
+-120.2 ps on the global routes, after the repair setup -33.1 ps (-1,688
+ps in all) and hold -0.4 ps, 34,023 instances (59.0%); detailed route
+violations by iteration:
+
+    20247 7959 7809 2270 1398 932 743 543
+
+The former reserves are back (commit after cdf43ed); the clean run was
+stopped in its 18th iteration and started again from the route stage
+(run ``make_signoff``, section 2). The cost is the clock's route on the
+global wires (latest register 546 ps after the port against 470 ps),
+which the repair on global routes answers with hold buffers.
+A second trial, S2, kept the smaller reserves and held the former ones
+back only in the two places above (``set_global_routing_region_adjustment``
+on M2 to M4): 86 overflows (GRT-0116), not taken further.

@@ -395,7 +395,73 @@ resources), with setup -67.7 ps and hold -45.7 ps on its wires, against
 route was left running when this record was
 written; it is not a result.
 
-11 Open
+11 Repair on global routes
+==========================
+
+From the clock stage of section 10a (scratch folder, slice views of run
+``signoff_first_pass``), global route and then the route stage's repair
+(``repair_design``, setup repair with ``-repair_tns 100``, hold repair
+with the kit's hold buffers, capped at 10%):
+
+* with the reserves of section 9 (M2 25% down to M7 5%), the setup
+  repair stopped at its first move with
+
+      [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (386, 209) usage=65535 limit=3300
+
+  on 1, 4 and 8 threads alike. The gcell (220.0 to 221.2 um, 119.1 to
+  119.7 um) lies at the east edge of the spill directory's SRAM halo,
+  where its rows begin. Catching the error and ending the incremental
+  route aborted the program (an assertion in the router's congestion
+  report), so a stage cannot recover from it;
+* with the global router's ``-use_cugr`` instead, 6,079 overflows, and
+  the repair's placement failed (DPL-0036);
+* with no reserves on any layer, the global route used 20.4% of the
+  resources with no overflow after one extra iteration, and the repair
+  ran through: setup -68.2 ps to -59.8 ps (total -9,149 ps to -1,006
+  ps), hold -39.1 ps to +4.5 ps with 3,038 hold buffers, 43,789
+  instances, utilization 86.1% of the top's rows.
+
+The route stage now has no reserves and repairs on the global routes
+(commit cdf43ed). The setup that stays is the spine's clock spread: the
+worst path, ``u_directory.spilled[160]`` to ``u_directory.done[122]``,
+launches at 556.0 ps and captures at 468.4 ps, through a 256-wide
+broadcast of seven buffers. The detailed route of this trial (6 threads)
+is in section 12.
+
+12 Detailed route without reserves
+=================================
+
+The route stage of commit cdf43ed on the trial above went on to detailed
+routing (6 threads): 34,659 violations after the first pass, then 13,525,
+12,384 and 6,022, about 20 minutes an iteration, against 18,126, 3,725,
+2,727 and 172 for the route of section 9. Of the 6,022, 5,120 lay in the
+spine's south-west quarter (x 180 to 200 um, y 0 to 80 um), where the
+port buffers, the memory-port logic and the new hold buffers stand in
+rows 86% full; they were Lef58EolKeepOut (2,401), shorts (1,875) and
+spacing, on M2 to M4. Without reserves the global route leaves no room
+for pin access there. The run was stopped after the fourth iteration as
+not converging; it is not a result.
+
+13 Repair without reserves, guides with reserves
+=================================================
+
+Trial A: the repair on a global route with reserves on M2 (25%) and M3
+(20%) only stopped as in section 11:
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (434, 209) usage=65535 limit=3300
+
+at the east ends of the rows between the spill directory's SRAM and the
+east slices (x 247.4 um, y 119.1 um); the first case (section 11) was at
+the west ends of the same rows. The repair therefore runs on the global
+route without reserves, and a second, complete global route with the
+reserves of section 9 then gives the detailed router its guides (trial
+B, 4 threads): no overflow (26.15% of the resources); on its wires
+setup -66.8 ps (-3,643 ps in all) and hold -23.3 ps (-1,183 ps in all),
+which the ECO stage takes up. Its detailed route had 21,764 violations
+after the first pass, against 34,659 on the guides without reserves and
+18,126 in section 9.
+
+14 Open
 =======
 
 Section 9's route is the top of run ``signoff_second_pass``, on the

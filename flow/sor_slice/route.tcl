@@ -16,11 +16,14 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------
 # Horizontal wires cross the bank row on M6 alone, since the banks block
-# M1 to M4, so the upper layers keep all or most of their tracks. With a
-# quarter of M2 and a fifth of M3 held back, the clock nets detoured: the
-# latest register's clock came 546 ps after the port on the global routes
-# against 470 ps with the reserves below (run slice_route, section 9).
-set adjustments {M2 0.15 M3 0.10 M4 0.05 M5 0.05 M6 0}
+# M1 to M4, so the upper layers keep most of their tracks. Smaller
+# reserves (M2 15%, M3 10%, M4 and M5 5%, M6 none) gave the clock nets
+# shorter routes (latest register 470 ps after the port against 546 ps),
+# but the detailed route then converged slowly at the west edge's port
+# buffers and at the south end of the channel between banks 2 and 3
+# (699 violations after 17 iterations, then 3,229), where these reserves
+# had 543 after 8 (run slice_route, section 10).
+set adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.05}
 route_globally $adjustments $reports/route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global

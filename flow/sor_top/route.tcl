@@ -16,14 +16,13 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------
 # The slices block M1 to M6, so wires that cross them have M7 alone, and
-# M7 also carries a supply pair every 5.4 um. No layer keeps tracks in
-# reserve: the routes use 20% of the resources, and with the reserves of
-# the slice (M2 25% down to M7 5%) the repair below stopped in the
-# incremental global route with GRT-0228, an edge's usage at 65535 (the
-# counter wrapped below zero) beside the spill directory's SRAM; without
-# them it ran through (run top_route, section 11).
-set adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
-route_globally $adjustments $reports/route.congestion.rpt
+# M7 also carries a supply pair every 5.4 um. The repair below runs on a
+# global route with no tracks held in reserve: with the reserves that the
+# detailed router needs (M2 25% down to M7 5%), or with M2 and M3 alone
+# held back, the repair stopped in the incremental global route with
+# GRT-0228, an edge's usage at 65535 (the counter wrapped below zero) at
+# an SRAM's halo in the spine (run top_route, sections 11 and 13).
+route_globally {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0} $reports/route_repair.congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global
 
@@ -39,6 +38,18 @@ repair_incrementally {
 }
 estimate_parasitics -global_routing
 report_stage route_repair
+
+# ----------------------------------------------------------------------
+# Global route for the detailed router
+# ----------------------------------------------------------------------
+# A fresh, complete global route with the reserves, for the detailed
+# router's guides. On the guides of the route without reserves, the
+# detailed route did not converge in the spine's dense south-west quarter
+# (6,022 violations after four iterations, run top_route, section 12).
+set adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
+route_globally $adjustments $reports/route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage route_guides
 
 # ----------------------------------------------------------------------
 # Antennas
