@@ -53,3 +53,6 @@ slice_route,sor_slice,groute,-190.6,-10560.8,-64.7,0,,4029.6
 slice_route,sor_slice,groute_repair,-46.0,-156.9,7.3,0,,4131.7
 top_route,sor_top,groute,-68.2,-9149.4,-39.1,0,,6328.2
 top_route,sor_top,groute_repair,-59.8,-1006.2,4.5,0,,6644.3
+make_signoff,sor_slice,place,-21.3,-21.3,-9.3,,,3562.9
+make_signoff,sor_slice,groute_repair,-33.1,-1688.1,-0.4,0,,4246.8
+make_signoff,sor_slice,route,,,,0,0,4246.8

@@ -479,3 +479,10 @@ which the repair on global routes answers with hold buffers.
 A second trial, S2, kept the smaller reserves and held the former ones
 back only in the two places above (``set_global_routing_region_adjustment``
 on M2 to M4): 86 overflows (GRT-0116), not taken further.
+
+The run of commit 73f6edb repeated trial S1 on 8 threads to the same
+figures through its eighth iteration, and its detailed route ended
+without violations after 30 iterations (33 min 46 s):
+
+    20247 7959 7809 2270 1398 932 743 543 452 250 153 132 24 8 8 8 2 2
+    2 1 1 1 1 1 1 1 1 1 1 0

@@ -36,6 +36,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || [dict size $slow_leaves]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  # The route stage's reserves hold here too. Without them the new nets'
+  # guides ran through the channel between banks 2 and 3 at full use, and
+  # the ECO's detailed route stood at 7,006 violations after 8 iterations
+  # (run make_signoff, section 2).
+  foreach {layer fraction} {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.05} {
+    set_global_routing_layer_adjustment $layer $fraction
+  }
   global_route -start_incremental
 
   set split [split_clock_leaves $slow_leaves]

@@ -10,9 +10,12 @@ macros.
 
 ![Placed slice](runs/slice_place.png)
 
-The placed slice (run `slice_ir_grid`): the four vertex banks in facing
-pairs (grey), flip-flops (blue), logic (green) and buffers (orange), with
-the vertex ports on the west edge and the links to the top on the east edge.
+The placed slice (placement stage of the clean `make signoff` of commit
+73f6edb, run `make_signoff`, section 2; drawn by `make runs/slice_place.png`):
+the four vertex banks in facing pairs (grey), flip-flops (blue), logic
+(green) and buffers (orange), with the vertex ports on the west edge, the
+links to the top on the east edge, and the strips over the two middle banks
+kept free of cells.
 
 ## Status
 
@@ -28,21 +31,30 @@ after the freeze (doc/plan.rst section 9.3).
   clock port skew and slew, electrical slew and one reset crossing stay
   open in `signoff/pending`.
 - The slice's reset now passes through a synchronizer with asynchronous
-  assertion (commit 0ea2ad8), for that crossing. The changed slice has not
-  been laid out: its netlist is about 4% larger, and its global route
-  stops with the router's GRT-0229 (run `slice_route`, section 8). The top
-  reads the slice of run `signoff_first_pass`.
+  assertion (commit 0ea2ad8), for that crossing. The changed slice (24,310
+  cells) now routes: its floorplan keeps the strips over the two middle
+  banks free of cells, its clock tree has no double-spacing rule and has
+  repeaters on long clock wires (run `slice_route`, sections 9 and 10).
+  In the clean `make signoff` of commit 73f6edb it reached a detailed
+  route without violations (30 iterations); its ECO stage was still
+  routing when this was written (run `make_signoff`, section 2), so it has
+  no GDS or sign-off run yet. The top reads the slice of run
+  `signoff_first_pass`.
 - The top's memory and test ports now stand beside the south refill
   buffer, and its detailed route ends without violations (run
   `top_route`, section 9). Its run (`signoff_second_pass`) passes
   routing, LVS, DRC and macros at the slices' edges, which failed before,
   and grid and IR drop (1.95%) once the supplies of 8 port buffers were
   connected; setup (-237.8 ps), hold, clock slew and port skew, and
-  electrical slew stay open. The top's ECO stage did not finish (run
-  `top_route`, section 10), so this top has no repair after its clock
-  stage.
-- `make signoff` from a clean checkout stopped at the slice's global
-  route (run `make_signoff`).
+  electrical slew stay open. The top now repairs slew, setup and hold on
+  a global route without reserves (setup -59.8 ps, hold +4.5 ps in a
+  trial) and routes on guides of a second global route with them (run
+  `top_route`, sections 11 to 13); the router's incremental mode stops
+  with GRT-0228 when M2 and M3 keep reserves. Its ECO stage on a routed
+  top is untried since.
+- `make signoff` from a clean checkout has not yet built both levels to
+  GDS: the run of commit 73f6edb had the slice in its ECO stage when this
+  was written (run `make_signoff`, section 2).
 
 Every open item is listed in `signoff/pending`.
 
@@ -148,14 +160,21 @@ committed files.
 These were found by the bench, the protocol models, the mutant runs, the
 layout runs or by reading, and are not resolved yet.
 
-* The slice with the changed reset (commit 0ea2ad8) synthesizes to
-  24,310 cells against 23,422, and its global route stops with the
-  router's GRT-0229 (an edge's usage over a hundred times its capacity,
-  with the clock nets' double-spacing rule), or ends with 279 overflows
-  without that rule, above banks 1 and 2; with the old netlist, the
-  repair's incremental global route can stop with GRT-0229 as well (run
-  `slice_route`, section 8). The top reads the slice of run
-  `signoff_first_pass`, whose `rst_n` still reaches clock-gate enables.
+* The global router's incremental mode, which every repair on global
+  routes and every ECO uses, can stop with GRT-0228 or GRT-0229 (an edge's
+  usage wrapped to 65,535); on the top it does so whenever M2 and M3 keep
+  reserves, at the row ends beside the spill directory's SRAM, on any
+  thread count, and the stage cannot recover in the same session (run
+  `top_route`, sections 11 and 13). The flow avoids it by its settings
+  only.
+* The slice's clock on global routes spreads far more than at placement:
+  registers 344 to 546 ps after the port against 322 to 403 ps (run
+  `slice_route`, section 9), against the 80 ps target within a slice; the
+  repair on global routes answers with hold buffers.
+* The slice's ECO stage on the routed slice of commit 73f6edb changed
+  1,370 nets (434 slew buffers, 39 clock buffers, 55 hold buffers and
+  setup repair on -70.0 ps) and its detailed route converged slowly in the
+  channel between banks 2 and 3 (run `make_signoff`, section 2).
 * The top's ECO stage (`flow/sor_top/eco.tcl`) repairs the routed top to
   -64.5 ps of setup and -7.2 ps of hold on its extraction, but its
   incremental global route did not end in 85 minutes, and a full global
@@ -215,6 +234,7 @@ layout runs or by reading, and are not resolved yet.
   synchronizer's first stage by structure, since its RTL name does not
   survive synthesis. The SDCs set no clock-path transition limit, so clock
   slew is judged by sign-off's 60 ps at TT alone.
-* `make signoff` from a clean checkout (commit 134c077) stopped at the
-  slice's global route (run `make_signoff`); it has not yet built both
-  levels to GDS from a clean checkout.
+* `make signoff` from a clean checkout has not yet built both levels to
+  GDS: the run of commit 134c077 stopped at the slice's global route, and
+  the run of commit 73f6edb had not finished the slice's ECO stage when
+  this was written (run `make_signoff`).
