@@ -36,3 +36,55 @@ steps that need a failed build as failed without running them (checked
 with stand-in ``make`` and ``signoff`` commands: 0 passed and 6 failed
 when the slice's build fails, 6 passed otherwise). No figure of the
 design comes from this run.
+
+2 Second run, commits cdf43ed, 73f6edb and d07cb87
+--------------------------------------------------
+
+A clean clone of commit cdf43ed ran ``make signoff THREADS=8
+SIGNOFF_JOBS=4`` (started 01:17 UTC) with an empty ``HOME``. It
+synthesized the slice (24,310 cells), floorplanned, placed (setup -21.3
+ps, hold -9.3 ps, 27,969 instances, 54.9%) and built its tree (clock
+stage setup +10.4 ps, hold -7.6 ps, 31,721 instances, 57.7%; arrivals
+321.9 to 402.9 ps, slew at most 50.2 ps) in 10 minutes. Its route stage
+routed globally without overflow, repaired to setup -46.0 ps and hold
++7.3 ps, and then converged slowly in detailed routing (699 violations
+after 17 iterations, 3,229 after 18; run ``slice_route``, section 10).
+It was stopped there.
+
+The clone then took commit 73f6edb (the former reserves for the slice's
+global route, and the top's two global routes) and ran the same command
+again at 02:56. The stages up to the clock tree kept their databases,
+since their inputs' digests had not changed, and the route stage ran
+again (41 minutes): global route without overflow after 13 extra
+iterations (setup -216.0 ps, hold -120.2 ps on its wires), repair to
+setup -33.1 ps (-1,688 ps in all) and hold -0.4 ps with 34,023
+instances (59.0%), and a detailed route without violations after 30
+iterations (33 min 46 s).
+
+Its ECO stage, on the extracted routed slice, read setup -70.0 ps
+(-5,660 ps in all) and hold -6.0 ps; it split 28 slow clock leaves (39
+buffers), inserted 434 buffers on 364 nets for slew (404 pins over the
+limit with its 20% margin), 55 hold buffers and a setup repair, and
+routed 1,370 nets again. Its detailed route had 39,346 violations after
+the first pass and then 12,761, 9,910, 8,519, 8,100, 7,714, 7,282 and
+7,006, nearly all in the channel between banks 2 and 3. The incremental
+global route had run without the route stage's reserves, and commit
+d07cb87 gave the ECO the same reserves; the clone took that commit and
+ran the same command again at 04:29, from the extraction. The ECO
+repeated its repairs exactly, and its detailed route the same counts
+(39,346, 12,761, 9,910), so the reserves did not change the new nets'
+guides, and the cause was not that. The run was stopped in the fourth
+iteration, and the change was taken out again. What the slow
+convergence comes from is not known: the 528 new cells (143 more were
+resized) were legalized into the gaps among cells held in place, in the
+slice's densest channel. A trial of the ECO on this routed slice with no slew margin
+and no setup repair inserted 52 buffers on 58 nets for slew and 54 hold
+buffers, routed 277 nets again, and its detailed route had 5,953 and
+then 1,620 violations after its first two iterations. The ECO now
+repairs slew with no margin (commit after d07cb87); its setup repair,
+which had resized 87 cells and inserted none, stays.
+
+A run resumed this way in one clone is not a run of one commit from a
+clean checkout: it rests on the digests of the stages' inputs, and the
+record of ``make signoff`` from a clean checkout still needs a fresh
+clone of the final commit run in one go.

@@ -459,7 +459,16 @@ B, 4 threads): no overflow (26.15% of the resources); on its wires
 setup -66.8 ps (-3,643 ps in all) and hold -23.3 ps (-1,183 ps in all),
 which the ECO stage takes up. Its detailed route had 21,764 violations
 after the first pass, against 34,659 on the guides without reserves and
-18,126 in section 9.
+18,126 in section 9. By iteration (4 threads, beside other runs):
+
+    21764 6477 5411 1708 1111 961 838 778 666 633
+
+Of the 633 after the tenth iteration, 510 lay in one 10 um square at the
+south edge (x 180 to 190 um, y 0 to 10 um), the west port window, among
+the ``mem_rsp_data`` ports, their buffers and the refill buffers' data
+nets. The detailed route of section 9 had reached none after 8
+iterations with the same windows; this one converges more slowly. It
+was still running when this record was written; it is not a result.
 
 14 Open
 =======

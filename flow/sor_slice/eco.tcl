@@ -36,21 +36,19 @@ if {$setup_slack < 0 || $hold_slack < 0 || [dict size $slow_leaves]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  # The route stage's reserves hold here too. Without them the new nets'
-  # guides ran through the channel between banks 2 and 3 at full use, and
-  # the ECO's detailed route stood at 7,006 violations after 8 iterations
-  # (run make_signoff, section 2).
-  foreach {layer fraction} {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.05} {
-    set_global_routing_layer_adjustment $layer $fraction
-  }
   global_route -start_incremental
 
   set split [split_clock_leaves $slow_leaves]
   puts "eco: $split clock buffers on slow leaves"
 
   # Slew on the banks' data inputs, driven through long repeater chains,
-  # read over sign-off's limit on 58 pins (run signoff_first_pass).
-  repair_design -slew_margin 20 -cap_margin 10
+  # read over sign-off's limit on 58 pins (run signoff_first_pass). No
+  # margin here: the route stage repaired with 10%, and a 20% margin on
+  # the routed slice of commit 73f6edb found 404 pins, put 434 buffers
+  # into the channel between banks 2 and 3, and left the ECO's detailed
+  # route at 7,006 violations after 8 iterations; with no margin, 52
+  # buffers (run make_signoff, section 2).
+  repair_design -slew_margin 0 -cap_margin 0
 
   # Pin swaps and buffer removal change the nets of cells that stay put,
   # which the wire clean-up below would miss, so both are left out.
