@@ -461,14 +461,15 @@ which the ECO stage takes up. Its detailed route had 21,764 violations
 after the first pass, against 34,659 on the guides without reserves and
 18,126 in section 9. By iteration (4 threads, beside other runs):
 
-    21764 6477 5411 1708 1111 961 838 778 666 633
+    21764 6477 5411 1708 1111 961 838 778 666 633 536 453 342 271
 
 Of the 633 after the tenth iteration, 510 lay in one 10 um square at the
 south edge (x 180 to 190 um, y 0 to 10 um), the west port window, among
 the ``mem_rsp_data`` ports, their buffers and the refill buffers' data
 nets. The detailed route of section 9 had reached none after 8
-iterations with the same windows; this one converges more slowly. It
-was still running when this record was written; it is not a result.
+iterations with the same windows; this one converges more slowly, for
+a cause not read. The trial was stopped after 14 iterations to free its
+threads; it is not a result.
 
 14 Open
 =======
@@ -476,4 +477,6 @@ was still running when this record was written; it is not a result.
 Section 9's route is the top of run ``signoff_second_pass``, on the
 slice of run ``signoff_first_pass``. The top's repairs after routing
 need a form whose new wires route; 3,315 hold buffers and 4,213 changed
-cells in all were more than the incremental global route finished.
+cells in all were more than the incremental global route finished. The
+route stage of commit 73f6edb (sections 11 and 13) has not been routed
+to the end, and the ECO stage has not been tried on it.
