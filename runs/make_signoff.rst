@@ -88,3 +88,17 @@ A run resumed this way in one clone is not a run of one commit from a
 clean checkout: it rests on the digests of the stages' inputs, and the
 record of ``make signoff`` from a clean checkout still needs a fresh
 clone of the final commit run in one go.
+
+The clone took commit 8046946 and ran the same command again at 04:56,
+from the extraction. The ECO found the same setup (-70.0 ps) and hold
+(-6.0 ps), split the same 28 leaves (39 buffers), inserted 52 slew
+buffers on 58 nets and 54 hold buffers, and routed 588 nets again. Its
+detailed route by iteration:
+
+    8348 1749 1443 998 805 723 655 547 426 352 188 152 137 76 29 22 22
+    22 21 21 15 15 6 5 5 5 5 4 4 4 4 4
+
+It was still in that route, at 4 violations after 32 iterations, when
+this record was written (05:33 UTC); the run had not reached the slice's
+final extraction, views, GDS or sign-off run, nor any stage of the top.
+No sign-off figure comes from this run yet.

@@ -36,9 +36,10 @@ after the freeze (doc/plan.rst section 9.3).
   banks free of cells, its clock tree has no double-spacing rule and has
   repeaters on long clock wires (run `slice_route`, sections 9 and 10).
   In the clean `make signoff` of commit 73f6edb it reached a detailed
-  route without violations (30 iterations); its ECO stage's detailed route
-  did not converge and was stopped (run `make_signoff`, section 2), so it
-  has no GDS or sign-off run yet. The top reads the slice of run
+  route without violations (30 iterations); its ECO stage, after a change
+  to its slew repair, was at 4 violations after 32 iterations when this
+  was written (run `make_signoff`, section 2), so it has no GDS or
+  sign-off run yet. The top reads the slice of run
   `signoff_first_pass`.
 - The top's memory and test ports now stand beside the south refill
   buffer, and its detailed route ends without violations (run
@@ -53,8 +54,9 @@ after the freeze (doc/plan.rst section 9.3).
   with GRT-0228 when M2 and M3 keep reserves. Its ECO stage on a routed
   top is untried since.
 - `make signoff` from a clean checkout has not yet built both levels to
-  GDS: the run of commits 73f6edb and d07cb87 stopped in the slice's ECO
-  stage (run `make_signoff`, section 2).
+  GDS: the run of commit 73f6edb, resumed in its clone at commit 8046946,
+  was in the slice's ECO stage when this was written (run `make_signoff`,
+  section 2).
 
 Every open item is listed in `signoff/pending`.
 
@@ -174,9 +176,10 @@ layout runs or by reading, and are not resolved yet.
 * The slice's ECO stage on the routed slice of commit 73f6edb changed
   1,370 nets (434 slew buffers, 39 clock buffers, 55 hold buffers and
   setup repair on -70.0 ps) and its detailed route converged slowly in the
-  channel between banks 2 and 3 (7,006 violations after 8 iterations, run
-  `make_signoff`, section 2); the cause is not known, and the slice of
-  that run has no final database, GDS or sign-off run.
+  channel between banks 2 and 3 (7,006 violations after 8 iterations);
+  with the slew repair's margin taken off, 52 slew buffers and 588 nets,
+  and 4 violations left after 32 iterations (run `make_signoff`, section
+  2). The changed slice has no final database, GDS or sign-off run yet.
 * The top's ECO stage (`flow/sor_top/eco.tcl`) repairs the routed top to
   -64.5 ps of setup and -7.2 ps of hold on its extraction, but its
   incremental global route did not end in 85 minutes, and a full global
@@ -238,5 +241,5 @@ layout runs or by reading, and are not resolved yet.
   slew is judged by sign-off's 60 ps at TT alone.
 * `make signoff` from a clean checkout has not yet built both levels to
   GDS: the run of commit 134c077 stopped at the slice's global route, and
-  the run of commits 73f6edb and d07cb87 stopped in the slice's ECO
-  stage (run `make_signoff`).
+  the run of commit 73f6edb, resumed at commit 8046946, was in the
+  slice's ECO stage when this was written (run `make_signoff`).
