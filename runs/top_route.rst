@@ -559,3 +559,29 @@ the wire length by 9%. Its incremental global route was still running
 48 minutes later, when this was written. The top cannot be balanced
 until the slice's insertion comes down (run ``slice_clock_tree``,
 section 4), so this route is not a result for the top's figures.
+
+18 A route stage of bounded length
+==================================
+
+The route of section 17 was stopped when the session ended, still in
+the incremental global route after the repair's legalization, over an
+hour into the stage. The repair on the global routes stopped at its cap
+with hold at -7.2 ps (from -76.9 ps), with the endpoints at the slices'
+inputs (``u_slice0/scan_in[2]``, ``u_slice0/vin0_data[65]``): the
+slice's timing view asks for its inputs to be held until its own tree,
+378.0 ps long, has clocked them. The stage's design now keeps its
+length bounded, since ``make signoff`` builds the top in one go:
+
+- The legalization after the repair is not followed by an incremental
+  global route. The complete global route with reserves, which the
+  stage runs next for the detailed router's guides, replaces every
+  route anyway; the repair keeps its own nets' global routes up to date
+  while it works.
+- The detailed router stops after its 16th iteration. Trial B
+  (section 15) stood at 168 violations from its 14th iteration on, all
+  in the west port window, at 5 to 10 minutes an iteration.
+- The ECO's router works for 8 iterations and tears up no nets, since
+  each iteration works on the west window's violations again.
+
+What these bounds leave is counted by the sign-off's checks and listed
+among its failures.

@@ -84,11 +84,12 @@ proc split_clock_leaves {leaves} {
 # 8046946 it held one short to VDD (net _14349_ against the via stack
 # under an M5 strap) from its 43rd iteration to its 58th, at up to 12
 # minutes an iteration. What is left then loses its wires and is routed
-# afresh on its guides, up to twice.
-proc route_eco {report} {
-  detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 40
+# afresh on its guides, up to twice (rounds). A level may give fewer
+# iterations and rounds.
+proc route_eco {report {iterations 40} {rounds 2}} {
+  detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1 -droute_end_iter $iterations
   set base [file rootname $report]
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set nets [violation_nets $report]
     if {![llength $nets]} break
     puts "eco: route round $round, [llength $nets] nets with violations lose their wires"
@@ -96,7 +97,7 @@ proc route_eco {report} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set report $base.round$round.rpt
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 40
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
   }
   puts "eco: [llength [violation_nets $report]] nets with violations after the route"
 }

@@ -22,8 +22,11 @@ proc route_globally {adjustments report} {
 # Layers come from set_routing_layers. The violations are also written
 # after every iteration (the report's name with the iteration's number),
 # so that a run that does not converge can be read before its end.
-proc route_detailed {report} {
-  detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1
+# end_iter, when given, is the last iteration; otherwise the router's own.
+proc route_detailed {report {end_iter {}}} {
+  set limit {}
+  if {$end_iter ne ""} { set limit [list -droute_end_iter $end_iter] }
+  detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1 {*}$limit
 }
 
 # Filler in every gap, so that wells and rails run unbroken along each

@@ -96,7 +96,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
   global_route -end_incremental
 
-  route_eco $reports/eco.drc.rpt
+  # The routed top keeps the violations that its router left in the port
+  # window west of the southern refill buffer (route.tcl), and each of
+  # the ECO router's iterations works on them again at 5 to 10 minutes an
+  # iteration, so the ECO routes for 8 iterations and tears up no nets.
+  route_eco $reports/eco.drc.rpt 8 0
   fill_rows
 }
 

@@ -31,12 +31,17 @@ report_stage route_global
 # ----------------------------------------------------------------------
 # Slew, setup and hold against the global routes. The kit's hold buffers
 # (repair_hold) keep the count down where the spine is dense.
-repair_incrementally {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_hold -hold_margin 5 -max_buffer_percent 10
-}
-estimate_parasitics -global_routing
+# The repair keeps the global routes of the nets it changes up to date on
+# its own. The legalization after it is not followed by an incremental
+# global route, since the complete global route below replaces every
+# route: after 4,079 hold buffers, legalization moved cells across the
+# spine, and the incremental global route of the moved cells' nets had
+# not ended after 48 minutes (top on the slice of commit 00bd538, run
+# top_route, section 18).
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
 report_stage route_repair
 
 # ----------------------------------------------------------------------
@@ -69,7 +74,11 @@ check_antennas -report_file $reports/route.antenna.rpt
 # into the slices. On that copy and the clock stage's abstract, which
 # also left about 1 um open along the slices' north and south edges,
 # sign-off found 17 shorts between top nets and the slices' wires.)
-route_detailed $reports/route.drc.rpt
+# The router stops after 16 iterations. In the port window west of the
+# southern refill buffer it stalled near 170 violations from its 14th
+# iteration on, at 5 to 10 minutes an iteration (run top_route, section
+# 15); what stays there is left to the sign-off's checks.
+route_detailed $reports/route.drc.rpt 16
 fill_rows
 
 save_stage route
