@@ -66,3 +66,11 @@ make_signoff,sor_slice,final,-134.6,-238.9,0.1,,0,4167.4
 make_signoff,sor_slice,signoff,-134.6,-205.0,-0.07,,0,4167.4
 make_signoff,sor_slice,final_noslew,-25.1,-25.1,2.3,,0,
 make_signoff,sor_slice,signoff_noslew,-25.1,-25.1,-1.1,,0,4163.6
+slice_clock_tree,sor_slice,T0_clock,10.4,,-7.6,,,
+slice_clock_tree,sor_slice,T0_global_route,-412.4,,-132.0,,,
+slice_clock_tree,sor_slice,T1_clock,0.6,,9.6,,,
+slice_clock_tree,sor_slice,T1_global_route,-250.6,,-72.3,,,
+slice_clock_tree,sor_slice,T2_clock,10.2,,9.7,,,
+slice_clock_tree,sor_slice,T2_global_route,-157.7,,-78.5,,,
+slice_clock_tree,sor_slice,T2_route,-54.7,,-22.0,,0,
+slice_clock_tree,sor_slice,flow_route,-70.0,,-6.0,,0,

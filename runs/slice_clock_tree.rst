@@ -223,3 +223,109 @@ ps (against 267.3 ps for the slice of run ``signoff_first_pass``), and
 its slice pins stood 147.5 to 208.1 ps after their targets of 65.6 to
 123.1 ps, which no tree from the top's clock port reaches. The slice's
 insertion has to come down before the top can be balanced to it.
+
+5 Cloned clock gates and sink clustering
+----------------------------------------
+
+Three trials of the clock stage on the placed slice of commit 00bd538
+(the stage of the flow as run, then with changes), each read at the
+clock stage and on a global route with the route stage's reserves, SS:
+
+- T0: the stage as run.
+- T1: before the tree, each clock gate whose registers lie in more than
+  one of the four zones between the banks (west zone, channel A,
+  channel B, east zone; groups under 8 registers join the nearest zone)
+  gets a copy per further zone, with the same clock, enable and test
+  enable, placed at its registers' centroid; the original moves to the
+  centroid of its own zone's registers. Seven gates were copied
+  (``u_spill.u_out_gate``, ``u_spill.u_pending_gate``,
+  ``u_write0.u_data_gate``, ``u_write1.u_data_gate`` and three slot
+  entries). Sign-off's ``equiv`` check passed on a routed slice with
+  such a copy of ``u_spill.u_out_gate`` (``signoff run ... --only
+  equiv`` on an edited copy of the routed database).
+- T2: T1 with the builder's sink clustering (``-sink_clustering_enable``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - T0
+     - T1
+     - T2
+   * - Clock stage: arrivals min / mean / max (ps)
+     - 321.9 / 359.5 / 402.9
+     - 337.0 / 381.8 / 421.9
+     - 300.0 / 362.3 / 414.6
+   * - Clock stage: worst clock-pin slew (ps)
+     - 50.2
+     - 47.9
+     - 41.3
+   * - Clock stage: setup, hold (ps)
+     - +10.4, -7.6
+     - +0.6, +9.6
+     - +10.2, +9.7
+   * - Leaf buffers over 15 um from their registers
+     - 59 of 332
+     - 35 of 327
+     - 10 of 272
+   * - Global route: arrivals min / mean / max (ps)
+     - 381.9 / 425.3 / 551.4
+     - 415.8 / 463.6 / 550.9
+     - 330.6 / 433.1 / 509.3
+   * - Global route: worst clock-pin slew (ps)
+     - 174.5
+     - 198.7
+     - 168.9
+   * - Global route: setup, hold (ps)
+     - -412.4, -132.0
+     - -250.6, -72.3
+     - -157.7, -78.5
+
+The copies brought the far leaves down but not the insertion: the tree
+is balanced to its longest branch, and the copies' branches were as
+long. On the global route of T0, the latest register
+(``u_slots.counts[252]``, 546.2 ps) hangs below the clock gate of slot
+entry 28, whose clock pin is fed with eleven other gates' by one
+repeater of the stage's ``repair_clock_nets`` (BUFx16f, 55.2 fF). That
+net's guides are 229.1 um long against a half-perimeter of 47.5 um,
+mostly on M4 and M5, and the gate's arc from the repeater's output to
+its own output reads 137.6 ps. The longest guides among the leaf nets
+are as far off (slot entry 11's leaf: 240.0 um against 74.6 um; a leaf
+of ``u_spill.out_clk``: 194.9 um against 48.9 um). The global router
+needed 11 extra iterations to clear its overflow, and the clock nets,
+trunk nets included, took their share of the detours. The routed
+insertion (378.0 ps at the top, run ``make_signoff`` section 3) is set by
+the congestion the clock nets share, more than by the tree's topology.
+
+T2 was routed by the route stage of the flow as run (4 threads), and
+both it and the flow's own routed slice (the route stage of the clean
+``make signoff`` of commit 6508629, before its ECO) were extracted and
+read at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed, before the ECO, SS
+     - Flow as run
+     - T2
+   * - Arrivals min / mean / max (ps)
+     - 351.1 / 414.3 / 558.6
+     - 344.1 / 475.4 / 616.4
+   * - Clock-pin slew, worst (ps)
+     - 184.8
+     - 190.4
+   * - Clock pins over 60 ps
+     - 135 of 3,264
+     - 27 of 3,264
+   * - Setup, hold (ps)
+     - -70.0, -6.0
+     - -54.7, -22.0
+
+T2 put fewer pins over the slew limit but clocked the registers 61 ps
+later on average, with a spread of 272.2 ps: its larger leaf clusters
+took longer routes through the same congestion. Neither change goes
+into the flow. The clock nets need routing room of their own (their
+layers, or less congestion in the channels and round the banks' ends)
+before the tree's shape can bring the insertion down.
