@@ -58,7 +58,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # which the wire clean-up below would miss, so both are left out too.
   repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_buffer_removal \
     -skip_gate_cloning -skip_buffering
-  repair_hold -hold_margin 3 -max_buffer_percent 10
+  # No hold repair: the worst misses lie at the slices' inputs, and their
+  # buffers had overflowed the global route (see route.tcl).
   report_stage eco_repair
 
   # Only new and resized cells may move.

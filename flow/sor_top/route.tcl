@@ -29,18 +29,28 @@ report_stage route_global
 # ----------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------
-# Slew, setup and hold against the global routes. The kit's hold buffers
-# (repair_hold) keep the count down where the spine is dense.
-# The repair keeps the global routes of the nets it changes up to date on
-# its own. The legalization after it is not followed by an incremental
+# Slew and setup against the global routes. The repair keeps the global
+# routes of the nets it changes up to date on its own.
+#
+# Hold is not repaired here. Its worst misses lie at the slices' inputs (vertex
+# and scan ports, up to -76.9 ps at SS on 4,608 endpoints), whose timing
+# view asks for data held until the slice's own tree, 378.0 ps long, has
+# clocked them. After the 4,078 hold buffers of this repair, the global
+# route with the reserves ended with 25,373 overflows (GRT-0116), 14,135
+# of them over the slices, where only M7 is open, and 1,193 in the 4.3 um
+# outer channels between the vertex ports and the slices (make signoff of
+# commit 6508629, run make_signoff, section 4). These misses stay open
+# until the slice's insertion comes down (run slice_clock_tree, sections
+# 4 and 5).
+#
+# The legalization after the repair is not followed by an incremental
 # global route, since the complete global route below replaces every
-# route: after 4,079 hold buffers, legalization moved cells across the
-# spine, and the incremental global route of the moved cells' nets had
+# route: after 4,079 hold buffers, legalization had moved cells across
+# the spine, and the incremental global route of the moved cells' nets had
 # not ended after 48 minutes (top on the slice of commit 00bd538, run
 # top_route, section 18).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
 report_stage route_repair
 
