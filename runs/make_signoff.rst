@@ -298,3 +298,38 @@ pin edges and top layer (M6).
 The clone's ``make signoff`` then went on to the top's build on these
 views. The top was not routed when this record was written, so no top,
 own-check or top sign-off figure comes from this run.
+
+4 Fourth run, a fresh clone of commit 6508629
+---------------------------------------------
+
+A fresh clone of commit 6508629 (the top's route stage of bounded
+length, run ``top_route``, section 18) ran ``make signoff THREADS=8
+SIGNOFF_JOBS=4`` with an empty ``HOME``, starting at 11:05 UTC in a
+``build/`` folder of its own. The slice's build passed in 3,635 s and
+gave a final DEF identical to that of the third run's clone (same
+digest), so the slice repeats exactly from a clean checkout. Its
+sign-off run passed its step in 938 s and is SIGNOFF OPEN with 23 items
+passed and slack, clocks and electrical open, with the same figures as
+the third run's (section 3); its ``lock`` item was N/A, since the clone
+had no limits beside it.
+
+The top's route stage failed. Its global route without reserves read
+setup -56.7 ps and hold -76.9 ps (4,608 endpoints with hold misses,
+the worst from ``scan_in[2]`` to ``u_slice0``); the repair on it
+inserted 56 buffers for slew and 4,078 hold buffers, stopped at its cap
+(RSZ-0060), and read setup -56.7 ps and hold -7.2 ps with 44,851
+instances. The complete global route with the reserves then ended with
+25,373 overflows (GRT-0116), 905,861 um of wire against 575,942 um
+without reserves; of its 15,336 congested gcells 14,135 lie over the
+slices, where only M7 is open to the top, and 1,193 in the 4.3 um outer
+channels between the vertex ports and the slices. Step results:
+build_slice and signoff_slice passed; build_top failed; signoff_top,
+timing_checks and simulation_checks were not run (2 passed, 4 failed).
+
+The hold misses at the slices' inputs come from the slice's timing
+view, which holds those inputs until the slice's own tree, 378.0 ps
+long, has clocked them. The top now repairs no hold at its route stage
+or in its ECO (commit e840f01); its clock stage's repair, capped at a
+tenth of the cells (3,703 buffers), stays. The clone took commit
+e840f01 and ran the same command again at 12:52 UTC; the slice's stages
+and the top's stages up to the clock tree kept their databases.
