@@ -585,3 +585,54 @@ length bounded, since ``make signoff`` builds the top in one go:
 
 What these bounds leave is counted by the sign-off's checks and listed
 among its failures.
+
+19 The route stage without hold buffers
+========================================
+
+On the fresh clone of ``make signoff`` (run ``make_signoff``, section 4),
+the route stage's repair inserted 4,078 hold buffers for the slices'
+inputs and its guide route with reserves overflowed (25,373 overflows,
+GRT-0116). Without the route stage's hold repair (commit e840f01), the
+guide route had no overflow (587,732 um) and the detailed router
+(8 threads) read, by iteration, with the violations in the west port
+window (x 170.6 to 194.1 um, y under 30 um) counted from the reports
+that it writes after each iteration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Iteration
+     - Violations
+     - In the west window
+   * - 0
+     - 19,426
+     -
+   * - 1
+     - 4,279
+     - 365
+   * - 2
+     - 3,453
+     - 243
+   * - 3
+     - 449
+     - 2
+   * - 4
+     - 318
+     - 0
+   * - 5
+     - 209
+     - 0
+
+Trial B (section 15), whose route stage had repaired hold, stood at
+1,708 violations after iteration 3 and stalled near 170 in the west
+window. The window's stall came with the hold buffers, which the repair
+had put on the memory response ports' paths there. What is left after
+iteration 5 lies in the west channel between the two refill buffers (x
+180 to 190 um, y 50 to 60 um: 176 of 209), where both buffers' pin
+edges face the south-west slice.
+
+A trial with half of the memory response ports on M5 and M7 under the
+southern refill buffer (a floorplan change, begun before this route's
+figures were known) was stopped at its first iteration and is not
+recorded.
