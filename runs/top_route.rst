@@ -634,5 +634,5 @@ edges face the south-west slice.
 
 A trial with half of the memory response ports on M5 and M7 under the
 southern refill buffer (a floorplan change, begun before this route's
-figures were known) was stopped at its first iteration and is not
-recorded.
+figures were known) was stopped in its router's first iteration, since
+the window no longer stalls; it gave no figures.
