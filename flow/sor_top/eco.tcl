@@ -56,13 +56,14 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # took setup from -70.0 to -158.7 ps (run make_signoff, section 3).
   # Pin swaps and buffer removal change the nets of cells that stay put,
   # which the wire clean-up below would miss, so both are left out too.
-  # On the top, sizes keep each cell's footprint, so that no cell moves:
-  # a flip-flop sized up and moved aside by the legalization left its
-  # scan-enable pin without an access point, and the router stopped
-  # (DRT-1231 at mem_req_data[129], make signoff of commit e840f01, run
-  # make_signoff, section 4).
-  repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_buffer_removal \
-    -skip_gate_cloning -skip_buffering -match_cell_footprint
+  # On the top, setup repair only swaps threshold voltages, so that no
+  # cell changes its width or moves: a flip-flop sized up and moved aside
+  # by the legalization left its scan-enable pin without an access point,
+  # and the router stopped (DRT-1231 at mem_req_data[129], make signoff of
+  # commit e840f01, run make_signoff, section 4). The kit's libraries
+  # give no cell footprints, so -match_cell_footprint kept the same 30
+  # sizings (commit 243c66d).
+  repair_timing -setup -setup_margin 3 -sequence vt_swap
   # No hold repair: the worst misses lie at the slices' inputs, and their
   # buffers had overflowed the global route (see route.tcl).
   report_stage eco_repair
