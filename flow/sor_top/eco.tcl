@@ -62,8 +62,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # and the router stopped (DRT-1231 at mem_req_data[129], make signoff of
   # commit e840f01, run make_signoff, section 4). The kit's libraries
   # give no cell footprints, so -match_cell_footprint kept the same 30
-  # sizings (commit 243c66d).
-  repair_timing -setup -setup_margin 3 -sequence vt_swap
+  # sizings (commit 243c66d). A pin swap still ran with the move
+  # sequence alone, so the flags stay.
+  repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_pin_swap \
+    -skip_buffer_removal -skip_gate_cloning -skip_buffering
   # No hold repair: the worst misses lie at the slices' inputs, and their
   # buffers had overflowed the global route (see route.tcl).
   report_stage eco_repair
