@@ -74,3 +74,8 @@ slice_clock_tree,sor_slice,T2_clock,10.2,,9.7,,,
 slice_clock_tree,sor_slice,T2_global_route,-157.7,,-78.5,,,
 slice_clock_tree,sor_slice,T2_route,-54.7,,-22.0,,0,
 slice_clock_tree,sor_slice,flow_route,-70.0,,-6.0,,0,
+slice_clock_tree,sor_slice,grt_reserves_flow,-216.0,,-120.2,0,,
+slice_clock_tree,sor_slice,grt_reserves_m2m3_only,-153.8,,-26.5,0,,
+slice_clock_tree,sor_slice,grt_no_reserves,-168.5,,-28.9,0,,
+slice_clock_tree,sor_slice,L23_route_repair,-2.3,,7.9,0,,
+slice_clock_tree,sor_slice,L23_route_iter9,,,,,1276,

@@ -329,3 +329,53 @@ took longer routes through the same congestion. Neither change goes
 into the flow. The clock nets need routing room of their own (their
 layers, or less congestion in the channels and round the banks' ends)
 before the tree's shape can bring the insertion down.
+
+6 The global route's reserves and the clock
+-------------------------------------------
+
+The clock-stage database of the flow as run (T0 of section 5) was routed
+globally four times, with the clock's layers at M4 to M6 and different
+layer reserves, and read at SS on the global routes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Reserves (M2, M3, M4, M5, M6)
+     - Arrivals min / mean / max (ps)
+     - Clock-pin slew, pins over 60 ps
+     - Setup, hold (ps)
+   * - 25, 20, 10, 10, 5% (the flow's)
+     - 347.8 / 409.0 / 546.2
+     - 223.1 ps, 145
+     - -216.0, -120.2
+   * - 25, 20, 5, 5, 0%
+     - 353.0 / 430.6 / 507.7
+     - 205.6 ps, 50
+     - -247.8, -58.2
+   * - 25, 20, 0, 0, 0%
+     - 339.9 / 383.9 / 426.4
+     - 102.8 ps, 53
+     - -153.8, -26.5
+   * - none
+     - 357.6 / 397.8 / 462.1
+     - 83.5 ps, 16
+     - -168.5, -28.9
+
+The reserves on M4 and M5 make the clock's detours: without them the
+latest register comes 120 ps earlier on the global routes. The route
+stage was run on the third set (M2 and M3 reserves only; 4 threads): the
+repair on its global routes ended at setup -2.3 ps and hold +7.9 ps
+(against -33.1 and -0.4 ps with the flow's reserves), but its detailed
+route converged slowly:
+
+    20465 8497 7929 3019 2320 2011 1803 1599 1362 1276
+
+and was stopped after its ninth iteration. Its 1,276 violations lay in
+the same two places as those of the smaller reserves tried before (run
+``slice_route``, section 10): the west edge beside the vertex ports'
+input buffers (x 0 to 10 um, y 30 to 70 um; 742) and the south end of
+channel B (x 110 to 130 um, y 10 to 20 um; 463), mostly end-of-line
+keep-outs and shorts. The flow keeps its reserves; the clock's routes
+need those two places relieved first, so that M4 and M5 can go without
+reserves.
