@@ -50,22 +50,14 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # (run make_signoff, section 2).
   repair_design -slew_margin 0 -cap_margin 0
 
-  # Setup repair only sizes cells and swaps their threshold voltage. On
-  # the slice, a clone of a 23-load inverter in the reset's fan-out,
-  # routed among the finished wires, left its driver 56.5 fF to drive and
-  # took setup from -70.0 to -158.7 ps (run make_signoff, section 3).
-  # Pin swaps and buffer removal change the nets of cells that stay put,
-  # which the wire clean-up below would miss, so both are left out too.
-  # On the top, setup repair only swaps threshold voltages, so that no
-  # cell changes its width or moves: a flip-flop sized up and moved aside
-  # by the legalization left its scan-enable pin without an access point,
-  # and the router stopped (DRT-1231 at mem_req_data[129], make signoff of
-  # commit e840f01, run make_signoff, section 4). The kit's libraries
-  # give no cell footprints, so -match_cell_footprint kept the same 30
-  # sizings (commit 243c66d). A pin swap still ran with the move
-  # sequence alone, so the flags stay.
-  repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_pin_swap \
-    -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  # No setup repair on the top. After sizing (commit e840f01) and again
+  # after threshold-voltage swaps alone (-sequence vt_swap, commit
+  # dd4fe52), the ECO's router stopped: the scan-enable pin of the changed
+  # flip-flop mem_req_data[129], by the east port window, had no access
+  # point among the routed wires (DRT-1231). The swaps had left the worst
+  # setup slack at -62.5 ps, where it stood before them (run make_signoff,
+  # section 4). -match_cell_footprint did not hold the sizes, since the
+  # kit's libraries give no footprints (commit 243c66d).
   # No hold repair: the worst misses lie at the slices' inputs, and their
   # buffers had overflowed the global route (see route.tcl).
   report_stage eco_repair
