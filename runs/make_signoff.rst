@@ -333,3 +333,21 @@ or in its ECO (commit e840f01); its clock stage's repair, capped at a
 tenth of the cells (3,703 buffers), stays. The clone took commit
 e840f01 and ran the same command again at 12:52 UTC; the slice's stages
 and the top's stages up to the clock tree kept their databases.
+
+On commit e840f01 the top's guide route had no overflow (587,732 um of
+wire), and its detailed router ended without violations after 11
+iterations (run ``top_route``, section 19):
+
+    19426 4279 3453 449 318 209 127 82 33 33 1 0
+
+The extraction read setup -62.5 ps and hold -73.3 ps. The ECO's router
+then stopped in its first iteration (DRT-1231): the scan-enable pin of
+flip-flop ``mem_req_data[129]``, by the east port window, had no access
+point among the routed wires, after the ECO's setup repair had sized 30
+cells up and swapped 61 to a faster threshold voltage. The same stop
+came with ``-match_cell_footprint`` (commit 243c66d: the same 30
+sizings, since the kit's libraries give no footprints) and with
+threshold-voltage swaps alone (commits b1c226e and dd4fe52: 88 swaps,
+the worst setup slack still -62.5 ps). The top's ECO now repairs no
+setup (commit faef641); the clone took that commit and ran the same
+command again at 15:22 UTC, from the top's extraction.
