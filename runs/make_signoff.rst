@@ -347,7 +347,8 @@ point among the routed wires, after the ECO's setup repair had sized 30
 cells up and swapped 61 to a faster threshold voltage. The same stop
 came with ``-match_cell_footprint`` (commit 243c66d: the same 30
 sizings, since the kit's libraries give no footprints) and with
-threshold-voltage swaps alone (commits b1c226e and dd4fe52: 88 swaps,
-the worst setup slack still -62.5 ps). The top's ECO now repairs no
+threshold-voltage swaps alone (commit dd4fe52: 88 swaps, the worst
+setup slack still -62.5 ps; the run of commit b1c226e was stopped before
+its router, since one pin swap had still run without the skip flags). The top's ECO now repairs no
 setup (commit faef641); the clone took that commit and ran the same
 command again at 15:22 UTC, from the top's extraction.
