@@ -54,9 +54,14 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
 
 # Nearest leaf of the ungated register tree for each memory: a tree
 # buffer outside the gated trees that drives clock pins
+# The ungated tree's buffers are named clkbuf_<level>_<index>..._clk_regs.
+# A filter on gated_clk alone let memory refill_b hang on a leaf of the
+# gated tree u_memory.data_clk, and sign-off's equivalence check and
+# gate-level simulation failed on it (make signoff of commit f45d93d,
+# run make_signoff, section 4).
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [string match *gated_clk* [$inst getName]]} continue
+  if {![regsub {^clkbuf_[0-9_]+(_f_)?} [$inst getName] {} tree] || $tree ne "clk_regs"} continue
   # Only buffers whose loads are all clock pins of registers, so that a
   # memory is not hung on a buffer higher up the tree (one was, 125 ps
   # ahead of the registers' mean).
