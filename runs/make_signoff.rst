@@ -352,3 +352,70 @@ setup slack still -62.5 ps; the run of commit b1c226e was stopped before
 its router, since one pin swap had still run without the skip flags). The top's ECO now repairs no
 setup (commit faef641); the clone took that commit and ran the same
 command again at 15:22 UTC, from the top's extraction.
+
+On commit faef641 the ECO inserted 30 slew buffers and resized one
+cell, and its router stopped on the same pin again (DRT-1231), although
+the ECO had not changed that flip-flop by setup repair. The top's ECO
+stage now keeps the routed top unchanged (commit f45d93d): the clone
+took that commit at 15:41 UTC, and its build of the top passed (175 s,
+from the extraction: final database, DEF, SPEF and GDS). The slice's
+sign-off run, made again beside it, is SIGNOFF OPEN with 24 items passed
+(the same figures; ``lock`` passed, since the limits had been put beside
+the clone). The top's run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, size, placement, structure, crossings, design, grid,
+       parasitics, bench, corners, macros, coverage, routing, lvs,
+       constrained, exceptions, sdc, mutants, drc, goals, faults
+     - pass
+     - 0 router violations; drc on 198 of 989 windows
+   * - slack
+     - open
+     - setup -60.8 ps at SS (431 of 18,455 endpoints, -4.9 ns), output
+       setup -71.0 ps (``u_slice1/vin0_ready`` to ``vin2_ready``, 8 of
+       641), hold -82.4 ps at SS (324 endpoints), -72.0 ps at TT (922)
+       and -77.0 ps at FF (3,466), the worst from ``scan_in`` to
+       ``u_slice0``, both modes
+   * - clocks
+     - open
+     - clock-pin slew 66.2 ps at TT on 9 of 8,270 pins; port skew passes
+   * - electrical
+     - open
+     - slew over 0.32 ns on 89 pins at SS, 41 at TT, 100 at FF (worst
+       0.385 ns at clock gates' scan-enable pins); 25 ports meet logic
+       without a buffer (``mem_req_ready``, ``scan_out[0]`` and others)
+   * - equiv, rtl
+     - fail
+     - ``u_refill.u_refill_b.u_ram/clk`` differs from the synthesised
+       netlist and the RTL; rtl also names ``cap_keep[0]`` (unmatched,
+       next state differs)
+   * - gatesim
+     - fail
+     - 10 of the final netlist's bench runs fail (wrong or zero vertex
+       data; BIST reads 80000002)
+   * - power, ir
+     - error
+     - the workload fails on the final netlist, so no activity
+   * - levels
+     - open
+     - the slice's run is OPEN
+
+Verdict: SIGNOFF FAIL, 21 items passed. The clock stage had hung memory
+refill_b on a leaf of the gated tree ``u_memory.data_clk`` ("clock:
+u_refill.u_refill_b.u_ram on clkbuf_5_29__f_u_memory.data_clk, 4.6 um
+away" in its log): its filter of tree leaves excluded only buffers named
+``gated_clk``, and this gate's tree is named after its net. Refill_b was
+then clocked only when that gate opened, which the equivalence check
+names and the gate-level bench shows. The clock stage now takes leaves
+of ``clk``'s ungated register tree alone (commit 497eaa0); run on this
+placement at the clock stage only, it hung refill_b on
+``clkbuf_8_4_0_clk_regs``, 48.7 um away, with the stage's setup and hold
+unchanged (-79.8 and -94.6 ps). That top has not been routed or signed
+off yet. Whether ``cap_keep[0]`` follows from the same cause is not
+known.

@@ -79,3 +79,7 @@ slice_clock_tree,sor_slice,grt_reserves_m2m3_only,-153.8,,-26.5,0,,
 slice_clock_tree,sor_slice,grt_no_reserves,-168.5,,-28.9,0,,
 slice_clock_tree,sor_slice,L23_route_repair,-2.3,,7.9,0,,
 slice_clock_tree,sor_slice,L23_route_iter9,,,,,1276,
+make_signoff,sor_slice,signoff_fresh_6508629,-25.1,-25.1,-1.1,,0,4163.6
+make_signoff,sor_top,route_guides_6508629,-56.7,-416.7,-7.2,25373,,6754.4
+make_signoff,sor_top,route_e840f01,-57.8,,-76.9,0,0,6338.2
+make_signoff,sor_top,signoff_f45d93d,-71.0,-4895,-82.4,0,0,6139.8
