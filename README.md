@@ -19,43 +19,43 @@ kept free of cells.
 
 ## Status
 
-The design is not signed off. The slice of the current RTL has been
-taken to GDS by a clean `make signoff` and given a full sign-off run in
-both modes at every corner (run `make_signoff`, section 3); the top's
-latest full run (`signoff_second_pass`) reads the slice of the former
-RTL (run `signoff_first_pass`). The RTL is frozen at commit 9a0ee6f,
+The design is not signed off. Both levels of the current RTL have been
+built to GDS and given a full sign-off run in both modes at every corner
+by `make signoff` in a fresh clone (run `make_signoff`, section 4): the
+slice at commit 6508629, and the top's stages from its route onwards at
+commits e840f01 to f45d93d, which the same clone took in turn (stages
+kept by their inputs' digests). The RTL is frozen at commit 9a0ee6f,
 with one change after the freeze (doc/plan.rst section 9.3).
 
-- The slice's run (commit 00bd538) is SIGNOFF OPEN with 22 items
-  passed: crossings (the reset now passes through a synchronizer with
-  asynchronous assertion), drc, lvs, routing, IR drop (0.39%), power,
+- The slice's run is SIGNOFF OPEN with 24 items passed, the same
+  figures as the clean run of commit 00bd538 (its final DEF is
+  identical): crossings, drc, lvs, routing, IR drop (0.39%), power,
   equivalence and gate-level simulation pass. Setup (-25.1 ps at SS on 1
   endpoint), hold (-1.1 ps at FF on 2), clock port skew (101.5 ps),
   clock-pin slew (181.2 ps at TT on 126 pins) and data slew (206 pins at
-  SS) stay open. The clock figures come from the gated trees' leaf
-  buffers, which stand on the far side of the banks from their
-  registers, and from their leaf nets, which the global router routes
-  with the signals (run `slice_clock_tree`, section 4).
-- The slice's ECO stage now splits no clock leaf, repairs no slew, and
-  repairs setup by sizing and threshold-voltage swaps alone: split
-  leaves, cloned gates and slew buffers, routed among the finished wires,
-  had taken its hold to -99.1 ps and its setup to -158.7 and -134.6 ps
-  (run `make_signoff`, section 3). The top's ECO splits no leaf and
-  sizes only as well. Both routers stop after 40 iterations and route
-  what is left again on its own.
-- The top's memory and test ports stand beside the south refill buffer.
-  Its run `signoff_second_pass` (on the former slice) passes routing,
-  LVS, DRC, macros and IR drop (1.95%); setup (-237.8 ps), hold, clock
-  slew, port skew and electrical slew stay open. The top now repairs on
-  a global route without reserves and routes on guides of a second one
-  with them (run `top_route`, sections 11 to 13), but that route stalls
-  near 170 violations at the west port window, where about 300 memory
-  response ports, their buffers and the refill buffer's M4 pin edge
-  share one 23 um channel (sections 15 and 16). The top on the current
-  slice's views was being placed and routed when this was written.
-- `make signoff` from a clean checkout has built the slice to GDS and
-  its sign-off run, resumed in one clone across commits by its stages'
-  input digests, but not yet the top (run `make_signoff`, section 3).
+  SS) stay open. Its clock nets detour through the channels' congestion
+  on the global route's M4 and M5 reserves (run `slice_clock_tree`,
+  sections 4 to 6).
+- The top's run is SIGNOFF FAIL with 21 items passed: drc, lvs, routing
+  (0 router violations), macros, crossings, bench and coverage pass, and
+  port skew passes. The clock stage had hung memory refill_b on a leaf of
+  a gated tree, so equiv, rtl and gate-level simulation fail, and power
+  and IR could not run (the workload fails on the final netlist). The
+  clock stage now takes leaves of the ungated tree alone (commit
+  497eaa0), checked at the clock stage but not yet routed or signed off.
+  Setup (-60.8 ps, output -71.0 ps), hold (-82.4 ps at SS, -77.0 ps at
+  FF on 3,466 endpoints, at the slices' inputs), clock-pin slew (66.2 ps
+  at TT on 9 pins) and data slew (100 pins at FF) are open.
+- The top repairs hold at its clock stage only: the route stage's 4,078
+  hold buffers for the slices' inputs overflowed its global route
+  (25,373 overflows), and its hold misses come from the slice's 378 ps
+  tree. Without them the top routed without violations in 11
+  iterations, and the west port window no longer stalls (run
+  `top_route`, sections 18 and 19). The top's ECO stage keeps the
+  routed top unchanged, since its router stopped on one flip-flop's pin
+  access (DRT-1231) after every repair tried.
+- The own checks ran in this `make signoff` on both sign-off netlists
+  and parasitics (figures in the table below).
 
 Every open item is listed in `signoff/pending`.
 
@@ -73,25 +73,25 @@ figure names the run or report that made it.
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 19; slice 27 and 15 | sign-off mutants in CI, commit d3f73f1 |
 | Slice placed setup WNS at SS, 943 ps | -47 ps or better | -21.3 ps | run `make_signoff`, section 2 (placement stage) |
 | Top placed setup WNS at SS, 943 ps | -47 ps or better | -29.1 ps | run `top_ir_placed` |
-| Slice utilization | 54% (within 4 points) | 54.9% placed, 59.1% routed (over the band) | run `make_signoff`, sections 2 and 3 (`checks/final_targets.tcl` and sign-off `utilisation_pct`) |
+| Slice utilization | 54% (within 4 points) | 54.9% placed, 59.1% routed (over the band) | run `make_signoff`, sections 2 to 4 (`checks/final_targets.tcl` and sign-off `utilisation_pct`) |
 | Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
-| Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `signoff_first_pass` |
+| Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 4 |
 | Scan chains | about 600 flip-flops | 49 chains, at most 513, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `signoff_first_pass` |
-| SLVT share | at most 28% | slice 19.2%, top 16.1%, whole 18.5% | `checks/final_targets.tcl` on the final databases, run `signoff_second_pass` |
-| Slice clock tree | 250 ps, 60 ps spread | 387.0 ps mean at SS, 188.9 ps skew | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), run `make_signoff`, section 3 |
-| Top clock tree | slice pins matched within 10 ps | pins 270.5 to 271.2 ps at SS (0.7 ps apart), spine 516.9 ps mean, latest register 573.1 ps, pins 21.2 ps after their target | run `top_route`, section 9 (clock stage) |
-| Insertion delay, flat | at most 595 ps | 596.3 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `signoff_first_pass` |
-| Skew, flat | 100 ps, 80 ps in a slice | 200.4 ps, 124.1 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `signoff_first_pass` |
-| Cells, all levels | about 110,000 | 110,056 | sign-off `all_levels_cells`, run `signoff_first_pass` |
-| Slice routed setup and hold | 0 ps | -25.1 ps at SS, -1.1 ps at FF | run `make_signoff`, section 3 |
-| Top routed setup and hold | 0 ps | -237.8 ps at SS, -58.4 ps at FF (no repair after the clock stage) | run `signoff_second_pass` |
-| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 3 |
-| Top DRC, LVS, routing | clean | clean (0 judged markers on 198 of 989 windows, no short, 0 router violations) | run `signoff_second_pass` |
+| SLVT share | at most 28% | slice 18.4%, top 17.2%, whole 18.2% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 4 |
+| Slice clock tree | 250 ps, 60 ps spread | 387.0 ps mean at SS, 188.9 ps skew | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), run `make_signoff`, sections 3 and 4 |
+| Top clock tree | slice pins matched within 10 ps | slice pins 126.0 to 161.3 ps after their targets (slice tree 378.0 ps), spine not delayed, latest register 571.4 ps | top clock stage of run `make_signoff`, section 4 (log of the clock stage, commit 497eaa0 on the same placement) |
+| Insertion delay, flat | at most 595 ps | 778.6 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `make_signoff`, section 4 |
+| Skew, flat | 100 ps, 80 ps in a slice | 376.4 ps, 245.0 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `make_signoff`, section 4 |
+| Cells, all levels | about 110,000 | 113,016 | sign-off `all_levels_cells`, run `make_signoff`, section 4 |
+| Slice routed setup and hold | 0 ps | -25.1 ps at SS, -1.1 ps at FF | run `make_signoff`, sections 3 and 4 |
+| Top routed setup and hold | 0 ps | -60.8 ps at SS (output -71.0 ps), hold -82.4 ps at SS and -77.0 ps at FF (no repair after the clock stage) | run `make_signoff`, section 4 |
+| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, sections 3 and 4 |
+| Top DRC, LVS, routing | clean | clean (0 judged markers on 198 of 989 windows, 0 router violations) | run `make_signoff`, section 4 |
 | Slice static IR drop, routed | 0.4% of the 2.4% | 0.39% (2.44 mV) | run `make_signoff`, section 3 (sign-off ir) |
-| Top static IR drop, routed | 2.0% of the 2.4% | 1.95% (12.3 mV) | run `signoff_second_pass` (sign-off ir, after the port buffers' supplies were connected) |
-| Power at SS, workload | see the specification | slice 31.96 mW, top 162.6 mW | runs `make_signoff` (section 3) and `signoff_second_pass` (sign-off power) |
+| Top static IR drop, routed | 2.0% of the 2.4% | 1.95% (12.3 mV) on the top of run `signoff_second_pass`; not run on the current top, whose workload fails on its final netlist | run `signoff_second_pass` (sign-off ir) |
+| Power at SS, workload | see the specification | slice 31.96 mW; top 162.6 mW on the top of run `signoff_second_pass`, not run on the current top | runs `make_signoff` (sections 3 and 4) and `signoff_second_pass` (sign-off power) |
 
-The figures come from the runs and reports named in the table. The rows of run `make_signoff` come from the sign-off run of the slice built by the clean `make signoff` at commit 00bd538. The rows of run `signoff_first_pass` come from the sign-off runs of commit 4789740 (top) and ec8faf4 (slice) and the own checks on their netlists; the rows of run `signoff_second_pass` from the top's sign-off run on the flow of commit 134c077 with the slice of `signoff_first_pass`; the top clock tree from the clock stage of run `top_route`, section 9 (before the leaf split of commit ccc1a54); the flat insertion and skew rows are still those of `signoff_first_pass`, since the flat checks could not run on the second top (run `signoff_second_pass`, section 3); the rest as landed in commit d73ec2a (the top cell count from commit a4b26b9).
+The figures come from the runs and reports named in the table. The rows of run `make_signoff`, section 4, come from `make signoff` in a fresh clone: the slice of commit 6508629 (identical to that of commit 00bd538 of section 3), the top of commit f45d93d on it, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The rows of run `signoff_second_pass` come from the top's sign-off run on the flow of commit 134c077 with the slice of run `signoff_first_pass`; the rest as landed in commit d73ec2a (the top cell count from commit a4b26b9).
 
 ![Placed top](runs/top_place.png)
 
@@ -169,39 +169,31 @@ layout runs or by reading, and are not resolved yet.
   `top_route`, sections 11 and 13). The flow avoids it by its settings
   only.
 * The slice's clock on global routes spreads far more than at placement:
-  registers 344 to 546 ps after the port against 322 to 403 ps (run
-  `slice_route`, section 9), against the 80 ps target within a slice; the
-  repair on global routes answers with hold buffers.
-* The slice's ECO stage on the routed slice of commit 73f6edb changed
-  1,370 nets (434 slew buffers, 39 clock buffers, 55 hold buffers and
-  setup repair on -70.0 ps) and its detailed route converged slowly in the
-  channel between banks 2 and 3 (7,006 violations after 8 iterations);
-  with the slew repair's margin taken off, 52 slew buffers and 588 nets,
-  and 4 violations left after 32 iterations (run `make_signoff`, section
-  2). The changed slice has no final database, GDS or sign-off run yet.
-* The top's ECO stage (`flow/sor_top/eco.tcl`) repairs the routed top to
-  -64.5 ps of setup and -7.2 ps of hold on its extraction, but its
-  incremental global route did not end in 85 minutes, and a full global
-  route over the kept wires overflowed (run `top_route`, section 10). The
-  top of run `signoff_second_pass` has no repair after its clock stage:
-  setup -237.8 ps, hold -58.4 ps, clock-pin slew 154.8 ps (its clock
-  stage predates the leaf split), 348 slew violations.
-* The top's scan ports were stitched after their port buffers went in:
-  17 buffers drive nothing, sign-off counts 109 ports, scan inputs among
-  them, that meet logic unbuffered (run `signoff_second_pass`), and the
-  flat timing and clock-tree checks stop
-  on the 17 open drivers, so the flat insertion and skew of this top were
-  not measured. Global placement now buffers the scan ports after
-  stitching.
-* Flat, the first pass read an insertion of 596.3 ps against 595 and a
-  skew of 200.4 ps across the hierarchy and 124.1 ps within a slice (run
-  `signoff_first_pass`); the slice pins now arrive at about 271 ps
-  instead of 294 ps at the top's clock stage.
-* The slice misses setup by 25.1 ps on one endpoint and hold by 1.1 ps
-  at FF after its ECO stage; its port skew (101.5 ps against 47.15),
-  clock-pin slew (181.2 ps at TT on 126 pins) and data slew (206 pins at
-  SS, since the ECO repairs no slew) are open (run `make_signoff`,
-  section 3).
+  with the route stage's reserves (M2 25%, M3 20%, M4 and M5 10%, M6 5%)
+  its latest register reads 546 ps against 403 ps at the clock stage,
+  and 426 ps with no reserves on M4 to M6; but on those reserves the
+  detailed route converges slowly at the west-edge port buffers and at
+  channel B's south end (run `slice_clock_tree`, section 6). Flat, the
+  clock reads 778.6 ps of insertion and 245.0 ps of skew within a slice
+  (run `make_signoff`, section 4).
+* Cloned clock gates and the builder's sink clustering did not bring the
+  slice's insertion down (run `slice_clock_tree`, section 5).
+* The top's ECO stage makes no repair: its router stopped (DRT-1231) on
+  the scan-enable pin of flip-flop `mem_req_data[129]` after setup
+  sizing, after threshold-voltage swaps alone and after a slew repair
+  alone (run `make_signoff`, section 4); whether the last attempt had
+  changed that flip-flop is not known, nor is the cause.
+* The top repairs no hold after its clock stage; its hold misses at the
+  slices' inputs follow from the slice's tree (run `make_signoff`,
+  section 4).
+* Memory refill_b was clocked by a gated tree on the top of run
+  `make_signoff`, section 4 (equiv, rtl and gate-level simulation fail);
+  the clock stage's fix (commit 497eaa0) is checked at the clock stage
+  only. The rtl check's unmatched register `cap_keep[0]` is not yet
+  explained.
+* `make signoff` has not yet run in one go at one commit: the record of
+  section 4 took the commits from 6508629 to f45d93d in the same clone
+  for the top's route, ECO and final stages.
 * The slice's `bist_enable` register drives the write data of all four
   banks through about 20 repeaters.
 * The rule of `head_busy` is redundant in the RTL, because the walker has
