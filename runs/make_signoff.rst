@@ -419,3 +419,44 @@ placement at the clock stage only, it hung refill_b on
 unchanged (-79.8 and -94.6 ps). That top has not been routed or signed
 off yet. Whether ``cap_keep[0]`` follows from the same cause is not
 known.
+
+The own checks then ran on the two sign-off runs' netlists and
+parasitics (``make own-timing-checks``, ``make own-sim-checks``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Check
+     - Result
+     - Figure
+   * - Flat timing, both netlists, each level's SPEF
+     - fail
+     - func setup -102.1 ps at SS, +14.0 at TT, +74.3 at FF; shift setup
+       met; func and shift hold -28.4 ps at SS, -34.3 at TT, -53.9 at
+       FF; every driver annotated
+   * - Clock insertion and skew, flat at SS with derates
+     - fail
+     - insertion 778.6 ps against 595 (``u_slice1/u_slots.counts[254]``),
+       skew 376.4 ps across the hierarchy against 100, 245.0 ps within
+       each slice against 80
+   * - Final targets
+     - fail
+     - slice utilization 59.1% against 54% within 4 points; SLVT share
+       18.4% (slice), 17.2% (top), 18.2% (whole); outline 1.6000:1;
+       channels 10.53 um; pin edges and top layers as planned
+   * - Scan shift, Verilator and Icarus
+     - pass
+     - 49 chains, 21,298 flip-flops, longest 514, two inverting; none
+       ends on a synchronizer's first stage
+   * - Four-state reset simulation
+     - pass
+     - 13 control outputs known after reset on both netlists
+
+``make signoff`` ended with 4 steps passed (build_slice, build_top,
+signoff_slice, simulation_checks) and 2 failed (signoff_top, SIGNOFF
+FAIL; timing_checks). Both levels have a GDS and a full sign-off report
+in both modes. The top of this record carries the refill_b clock fault
+of its clock stage, fixed in commit 497eaa0 after it; the next
+``make signoff`` has to build the top again from its clock stage, in
+one go from a fresh clone.

@@ -76,7 +76,7 @@ figure names the run or report that made it.
 | Slice utilization | 54% (within 4 points) | 54.9% placed, 59.1% routed (over the band) | run `make_signoff`, sections 2 to 4 (`checks/final_targets.tcl` and sign-off `utilisation_pct`) |
 | Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
 | Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 4 |
-| Scan chains | about 600 flip-flops | 49 chains, at most 513, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `signoff_first_pass` |
+| Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 4 |
 | SLVT share | at most 28% | slice 18.4%, top 17.2%, whole 18.2% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 4 |
 | Slice clock tree | 250 ps, 60 ps spread | 387.0 ps mean at SS, 188.9 ps skew | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), run `make_signoff`, sections 3 and 4 |
 | Top clock tree | slice pins matched within 10 ps | slice pins 126.0 to 161.3 ps after their targets (slice tree 378.0 ps), spine not delayed, latest register 571.4 ps | top clock stage of run `make_signoff`, section 4 (log of the clock stage, commit 497eaa0 on the same placement) |
