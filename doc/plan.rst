@@ -1174,6 +1174,17 @@ Changes after the freeze:
   clock (interface specification, section 7); the clears now start with
   ``rst_n`` rather than two edges after it, and still end two edges after
   it rises.
+* The top's beat record no longer registers keep bit 0, which is always
+  set: the head control stores only the high half's flag, and the output
+  merge's delay line and queue entries store record bits 10 to 1, with
+  bit 0 tied to 1. Synthesis had removed the constant registers (their
+  inputs are constant), so the netlist's ``capture_record[0]`` took a
+  constant next state where the RTL read the removed registers. Report
+  line (sign-off ``rtl`` of the routed top, run ``make_signoff``,
+  section 4): "1 of 8257 registers' next states differ from the RTL:
+  cap_keep[0]", with "11 registers of the RTL have no partner:
+  u_output.fifo_record[55], u_output.fifo_record[44], ...". The ports
+  see the same values.
 
 10 Size
 =======

@@ -39,7 +39,7 @@ module sor_head_ctrl (
 
   output         beat_valid,
   output [4:0]   beat_source,
-  output [1:0]   beat_keep,
+  output         beat_keep_high,
   output         beat_last,
   output         beat_spilled,
   output [6:0]   beat_index,
@@ -78,7 +78,7 @@ module sor_head_ctrl (
   reg          read_free_reg;
   reg          beat_valid_reg;
   reg  [4:0]   beat_source_reg;
-  reg  [1:0]   beat_keep_reg;
+  reg           beat_keep_high_reg;
   reg          beat_last_reg;
   reg          beat_spilled_reg;
   reg  [6:0]   beat_index_reg;
@@ -244,7 +244,9 @@ module sor_head_ctrl (
   always @(posedge clk) begin
     if (issue) begin
       beat_source_reg <= spilled0 ? 5'b10000 : ({1'b0, 4'b0001 << entry0[22:21]});
-      beat_keep_reg <= (final_beat & odd) ? 2'b01 : 2'b11;
+      // A beat always keeps its low half; only the last beat of an odd
+      // patch drops the high half
+      beat_keep_high_reg <= ~(final_beat & odd);
       beat_last_reg <= final_beat;
       beat_spilled_reg <= spilled0;
       beat_index_reg <= entry0[14:8];
@@ -261,7 +263,7 @@ module sor_head_ctrl (
   assign read_free = read_free_reg;
   assign beat_valid = beat_valid_reg;
   assign beat_source = beat_source_reg;
-  assign beat_keep = beat_keep_reg;
+  assign beat_keep_high = beat_keep_high_reg;
   assign beat_last = beat_last_reg;
   assign beat_spilled = beat_spilled_reg;
   assign beat_index = beat_index_reg;

@@ -14,7 +14,7 @@ module sor_output_merge (
 
   input           beat_valid,
   input  [4:0]    beat_source,
-  input  [1:0]    beat_keep,
+  input           beat_keep_high,
   input           beat_last,
   input           beat_spilled,
   input  [6:0]    beat_index,
@@ -35,13 +35,14 @@ module sor_output_merge (
   localparam DEPTH = 6;
 
   // Beat record beside the data: [1:0] keep, [2] last, [3] spilled,
-  // [10:4] spill index
+  // [10:4] spill index. Keep bit 0 is always set, so the delay line and
+  // the queue entries store bits [10:1] only
 
   reg  [3:0]    receive_valid;
   reg  [1023:0] receive_data;
   reg  [3:0]    delay_valid;
   reg  [19:0]   delay_source;
-  reg  [43:0]   delay_record;
+  reg  [39:0]   delay_record;
 
   reg  [5:0]    write_pointer;
   reg  [5:0]    read_pointer;
@@ -112,12 +113,12 @@ module sor_output_merge (
 
   always @(posedge clk) begin
     delay_source <= {delay_source[14:0], beat_source};
-    delay_record <= {delay_record[32:0], beat_index, beat_spilled, beat_last, beat_keep};
+    delay_record <= {delay_record[29:0], beat_index, beat_spilled, beat_last, beat_keep_high};
   end
 
   assign merge_valid = delay_valid[3];
   assign source = delay_source[19:15];
-  assign merge_record = delay_record[43:33];
+  assign merge_record = {delay_record[39:30], 1'b1};
 
   assign merge_data = ({256{source[0]}} & receive_data[255:0]) |
                       ({256{source[1]}} & receive_data[511:256]) |
@@ -160,7 +161,7 @@ module sor_output_merge (
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
       reg  [255:0] data;
-      reg  [10:0]  record;
+      reg  [9:0]   record;
       wire         entry_clk;
 
       sor_clock_gate u_gate (
@@ -172,11 +173,11 @@ module sor_output_merge (
 
       always @(posedge entry_clk) begin
         data <= merge_data;
-        record <= merge_record;
+        record <= merge_record[10:1];
       end
 
       assign fifo_data[256*e+255:256*e] = data;
-      assign fifo_record[11*e+10:11*e] = record;
+      assign fifo_record[11*e+10:11*e] = {record, 1'b1};
     end
   endgenerate
 

@@ -152,7 +152,7 @@ module sor_top (
   wire          refill_idle;
   wire          beat_valid;
   wire [4:0]    beat_source;
-  wire [1:0]    beat_keep;
+  wire          beat_keep_high;
   wire          beat_last;
   wire          beat_spilled;
   wire [6:0]    beat_index;
@@ -585,7 +585,7 @@ module sor_top (
     .read_free     (drain_read_free),
     .beat_valid    (beat_valid),
     .beat_source   (beat_source),
-    .beat_keep     (beat_keep),
+    .beat_keep_high (beat_keep_high),
     .beat_last     (beat_last),
     .beat_spilled  (beat_spilled),
     .beat_index    (beat_index),
@@ -647,7 +647,7 @@ module sor_top (
     .refill_data     (refill_data),
     .beat_valid      (beat_valid),
     .beat_source     (beat_source),
-    .beat_keep       (beat_keep),
+    .beat_keep_high  (beat_keep_high),
     .beat_last       (beat_last),
     .beat_spilled    (beat_spilled),
     .beat_index      (beat_index),

@@ -25,7 +25,7 @@ by `make signoff` in a fresh clone (run `make_signoff`, section 4): the
 slice at commit 6508629, and the top's stages from its route onwards at
 commits e840f01 to f45d93d, which the same clone took in turn (stages
 kept by their inputs' digests). The RTL is frozen at commit 9a0ee6f,
-with one change after the freeze (doc/plan.rst section 9.3).
+with two changes after the freeze (doc/plan.rst section 9.3).
 
 - The slice's run is SIGNOFF OPEN with 24 items passed, the same
   figures as the clean run of commit 00bd538 (its final DEF is
