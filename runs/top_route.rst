@@ -636,3 +636,37 @@ A trial with half of the memory response ports on M5 and M7 under the
 southern refill buffer (a floorplan change, begun before this route's
 figures were known) was stopped in its router's first iteration, since
 the window no longer stalls; it gave no figures.
+
+20 The ECO router's stop on a pin without access
+-----------------------------------------------
+
+The ECO stage of the routed top stopped three times with DRT-1231 in
+its router's first iteration (run ``make_signoff``, section 4), each
+time on the scan-enable pin of flip-flop ``mem_req_data[129]`` by the
+east port window, which no ECO had changed. The ECO of commit faef641
+(30 slew buffers, one resized cell, 61 nets routed again) was run again
+in a trial on the routed top of the fresh clone of commit f45d93d (3
+threads), with the router called through a routine that, on DRT-1231,
+takes the pin named in the router's log, removes the wires of the nets
+of every cell within 2 um of it (193 nets), and routes again. The first
+attempt stopped as before, after 30 minutes:
+
+    [ERROR DRT-1231] Pin mem_req_data\[129\]$_DFF_P_/SE does not have access point
+    eco: route attempt 1 stopped at 1 pins without access; 193 nets around them lose their wires
+
+and the second went past the first iteration (1,990 violations). The
+trial ended in the second iteration, when the machine ran out of memory
+beside the detailed route of the fresh clone of commit eda152b; its
+convergence is not known.
+
+The same stop came on a trial slice (port buffers placed by global
+placement, ``slice_clock_tree`` section 7) with no repair at all: the
+routed database, with its fillers removed and an incremental global
+route without changes, stopped the router on the scan-enable pin of
+``u_slots.entry[17].tag[7]``; with that cell's own 5 nets unrouted it
+routed again without violations after 4 iterations (65, 6, 9, 0). A
+stop of this kind therefore needs no change near the pin. The flow's
+ECO routes now take the pin from the log and unroute the cell's own nets
+first, then those of cells within 0.5 um, then within 2 um (commit
+following this record; flow/lib/finish.tcl). The top's ECO still
+repairs nothing.

@@ -87,7 +87,7 @@ proc split_clock_leaves {leaves} {
 # afresh on its guides, up to twice (rounds). A level may give fewer
 # iterations and rounds.
 proc route_eco {report {iterations 40} {rounds 2}} {
-  detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1 -droute_end_iter $iterations
+  route_keeping_access -output_drc $report -drc_report_iter_step 1 -verbose 1 -droute_end_iter $iterations
   set base [file rootname $report]
   for {set round 1} {$round <= $rounds} {incr round} {
     set nets [violation_nets $report]
@@ -97,9 +97,67 @@ proc route_eco {report {iterations 40} {rounds 2}} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set report $base.round$round.rpt
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
+    route_keeping_access -output_drc $report -verbose 1 -droute_end_iter $iterations
   }
   puts "eco: [llength [violation_nets $report]] nets with violations after the route"
+}
+
+# The ECO's router can stop in its first iteration because a pin that the
+# ECO did not touch has no access point among the finished wires
+# (DRT-1231: on the top of commit e840f01, the scan-enable pin of
+# flip-flop mem_req_data[129] by the east port window; on a trial slice,
+# that of u_slots.entry[17].tag[7] even with no repair at all). The route
+# then starts again after the cell of each pin that it names has lost the
+# wires of its own nets; where the same stop comes again, also those of
+# every cell within 0.5 um, then within 2 um, up to four times. On the
+# trial slice the cell's own 5 nets sufficed (the route then ended
+# without violations after 4 iterations); on the top, with the 193 nets
+# within 2 um unrouted, the router went past its first iteration (run
+# top_route, section 20).
+proc route_keeping_access {args} {
+  set block [ord::get_db_block]
+  set margins {none 0.5 2.0 2.0}
+  for {set attempt 1} {1} {incr attempt} {
+    set log ""
+    if {![catch {tee -variable log [list detailed_route {*}$args]} message]} return
+    if {![string match "*DRT-1231*" $message] || $attempt > [llength $margins]} {
+      error "detailed route: $message"
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} { error "detailed route: DRT-1231 without a pin name in its log" }
+    set margin [lindex $margins [expr {$attempt - 1}]]
+    set nets {}
+    foreach {- name} $pins {
+      # The log names the pin as the database does (with the escapes of
+      # the netlist's names).
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} { error "detailed route: DRT-1231 names an unknown pin $name" }
+      set cells [list [$iterm getInst]]
+      if {$margin ne "none"} {
+        set box [[$iterm getInst] getBBox]
+        set dbu [ord::microns_to_dbu $margin]
+        set x0 [expr {[$box xMin] - $dbu}]
+        set y0 [expr {[$box yMin] - $dbu}]
+        set x1 [expr {[$box xMax] + $dbu}]
+        set y1 [expr {[$box yMax] + $dbu}]
+        foreach inst [$block getInsts] {
+          set other [$inst getBBox]
+          if {[$other xMax] <= $x0 || [$other xMin] >= $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} continue
+          lappend cells $inst
+        }
+      }
+      foreach cell $cells {
+        foreach cell_iterm [$cell getITerms] {
+          set net [$cell_iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: route attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access; [dict size $nets] nets of their cells (margin $margin um) lose their wires"
+  }
 }
 
 # Signal nets named in a router report. A line that names no known net
