@@ -379,3 +379,121 @@ channel B (x 110 to 130 um, y 10 to 20 um; 463), mostly end-of-line
 keep-outs and shorts. The flow keeps its reserves; the clock's routes
 need those two places relieved first, so that M4 and M5 can go without
 reserves.
+
+7 Port buffers placed by global placement
+-----------------------------------------
+
+The west edge's congestion of section 6 was read on the clock-stage
+database of the flow: a box 12 by 10 um beside the vertex ports (x 0 to
+12 um, y 35 to 45 um) held 667 cells on 65.8% of its area, 25 pins per
+square micron against 9 over the slice: 69 port buffers, 405 hold
+buffers and 104 other cells. The slice put its port buffers down beside
+the ports at the clock stage, after placement, and the hold repair then
+stacked its buffers on the inputs' paths there. A trial (worktree of
+commit eda152b, 2 to 4 threads) changed three things together:
+
+* the port buffers are inserted before global placement, which spreads
+  them, as the top does (the scan ports' after stitching; the placement
+  stage removes only the synthesis buffers by name);
+* the clock stage repairs hold with the kit's hold cells (HB1xp67 to
+  HB4xp67, which the flow otherwise bars; ``repair_hold``), as the ECO
+  does;
+* the route stage's global route keeps its reserves on M2 and M3 alone
+  (25% and 20%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Flow (commit eda152b)
+     - Trial
+   * - Port buffers
+     - 729 at the clock stage
+     - 729 before global placement, 17 scan
+   * - Clock stage: arrivals min / mean / max (ps)
+     - 321.9 / 359.5 / 402.9
+     - 293.4 / 338.4 / 380.2
+   * - Clock stage: setup, hold (ps); utilization
+     - +10.4, -7.6; 57.7%
+     - +1.4, -29.8; 57.0%
+   * - Hold cells after the clock stage
+     - 2,520 BUFx2
+     - 1,283 HB4xp67
+   * - West box: cells, area, pins per um2
+     - 667, 65.8%, 25
+     - 499, 67.7%, 20
+   * - Global route, flow's reserves: arrivals (ps); clock-pin slew
+     - 347.8 / 409.0 / 546.2; 223.1 ps, 145 pins over 60
+     - 319.7 / 372.1 / 420.1; 78.8 ps, 33 over 60
+   * - Global route, M2 and M3 reserves: arrivals (ps); clock-pin slew
+     - 339.9 / 383.9 / 426.4; 102.8 ps, 53 over 60
+     - 305.7 / 355.7 / 409.2; 110.2 ps, 25 over 60
+   * - Repair on the global routes: setup, hold (ps)
+     - -33.1, -0.4
+     - -0.7, -19.7
+   * - Detailed route, violations by iteration
+     - 17071 7820 7664 2268 1398 926 743 543 452 239 153 121 24 8 8 8
+       2 2 2 1 ... 0 (30 iterations)
+     - 12929 4258 3762 750 393 237 192 167 136 71 17 9 9 0 (14
+       iterations)
+   * - Routed and extracted, SS: arrivals (ps), spread
+     - 351.1 / 414.3 / 558.6, 207.5
+     - 311.2 / 362.7 / 427.2, 116.0
+   * - Routed and extracted, SS: clock-pin slew
+     - 184.8 ps, 135 of 3,264 pins over 60
+     - 98.8 ps, 25 over 60
+   * - Routed and extracted: setup, hold (ps)
+     - -70.0 (TNS -5,660), -6.0
+     - -66.1 (TNS -1,443), -23.4
+
+The figures of the flow's column are those of the fresh clone's slice
+(its clock-stage database is identical to that of section 5's T0). The
+routed tree of the trial is 51.6 ps earlier on average and 131.4 ps
+earlier at its latest register, its spread 91.5 ps smaller, and the
+detailed route took half the iterations. The hold left at the global
+route (-19.7 ps) is the bank inputs' from ``bist_enable`` through the
+write-data select (bank 2's ``wd_in[9]``), which the repair could not
+delay without costing setup; the ECO's hold cells met it (+3.0 ps).
+
+The trial's ECO did not route. With the flow's ECO (21 hold cells, 174
+cells resized, 460 nets routed again) its router stayed at 2,073
+violations from its seventh iteration to its fortieth, mostly shorts and
+end-of-line keep-outs on M2 and M3, 1,869 of them between a net routed
+again and a finished one; routing again only the nets of cells that
+were not merely swapped to another threshold voltage (238 nets) gave
+the same counts. Cut down in trials of 8 iterations (3 threads each):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ECO
+     - Nets routed again
+     - Violations by iteration
+   * - None (fillers removed, router run again)
+     - 5
+     - 65 6 9 0
+   * - Hold cells alone (21)
+     - 39
+     - 102 31 34 25 25 25 (stopped at 25)
+   * - Sizing alone (72 up, 102 swaps)
+     - 205
+     - 4514 ... (stopped)
+   * - Hold cells and setup repair by threshold-voltage swaps (181
+       swaps, 11 sized up; the swapped cells kept their wires)
+     - 71
+     - 5917 3178 (stopped)
+
+Only the router's own stop (DRT-1231, on the scan-enable pin of
+``u_slots.entry[17].tag[7]`` in every trial) was mended (the pin's cell
+loses its nets' wires and the route runs again; commit dadb6ee). Every
+change to this routed slice, even 21 hold cells, leaves violations that
+the ECO's router does not clear, where the flow's ECO on the flow's
+placement (section 3 of run ``make_signoff``: 27 hold buffers, 103
+cells resized) ended without violations after 9 iterations; and cells
+swapped in place with their wires kept gave more violations than cells
+whose nets were routed again, so the router does not take a swapped
+cell's pins as they stand. The cause is not known. The flow is kept as
+it is until the trial's routed slice takes an ECO; its worktree's
+changes are not committed.
