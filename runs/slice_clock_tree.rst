@@ -492,8 +492,10 @@ change to this routed slice, even 21 hold cells, leaves violations that
 the ECO's router does not clear, where the flow's ECO on the flow's
 placement (section 3 of run ``make_signoff``: 27 hold buffers, 103
 cells resized) ended without violations after 9 iterations; and cells
-swapped in place with their wires kept gave more violations than cells
-whose nets were routed again, so the router does not take a swapped
-cell's pins as they stand. The cause is not known. The flow is kept as
+swapped in place with their wires kept (181, with 11 sized up and the
+21 hold cells) gave more violations in the first iteration than the
+sizing alone with 102 swaps routed again, which suggests that the
+router does not take a swapped cell's wires as they stand. The cause is
+not known. The flow is kept as
 it is until the trial's routed slice takes an ECO; its worktree's
 changes are not committed.
