@@ -496,6 +496,11 @@ swapped in place with their wires kept (181, with 11 sized up and the
 21 hold cells) gave more violations in the first iteration than the
 sizing alone with 102 swaps routed again, which suggests that the
 router does not take a swapped cell's wires as they stand. The cause is
-not known. The flow is kept as
-it is until the trial's routed slice takes an ECO; its worktree's
-changes are not committed.
+not known. The same placement routed with the
+flow's reserves (25, 20, 10, 10 and 5%) stopped in the repair on its
+global routes, in the incremental global route (GRT-0228: "Horizontal
+edge usage exceeds the maximum allowed. (16, 167) usage=65535
+limit=3300", the router's fault seen before on the top, run
+``top_route``), so whether the ECO's trouble comes with the smaller
+reserves was not learnt. The flow is kept as it is until the trial's
+routed slice takes an ECO; its worktree's changes are not committed.
