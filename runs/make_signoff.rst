@@ -460,3 +460,173 @@ in both modes. The top of this record carries the refill_b clock fault
 of its clock stage, fixed in commit 497eaa0 after it; the next
 ``make signoff`` has to build the top again from its clock stage, in
 one go from a fresh clone.
+
+5 Fifth run, a fresh clone of commit eda152b in one go
+------------------------------------------------------
+
+Commit eda152b holds the top's clock-stage fix for the memories' clock
+(commit 497eaa0) and one RTL change after the freeze, called for by the
+top's ``rtl`` item of section 4 ("1 of 8257 registers' next states
+differ from the RTL: cap_keep[0]"): keep bit 0 of the beat record is
+always set, and synthesis had removed its eleven registers (their input
+is constant) while the RTL kept them; the record now carries that bit as
+a constant (doc/plan.rst, section 9.3). Before the run, ``signoff run
+--only rtl`` on a floorplanned top of the changed RTL passed all 6
+items.
+
+A fresh clone of commit eda152b ran ``make signoff THREADS=8
+SIGNOFF_JOBS=4`` with an empty ``HOME`` in one go, from 17:05 to 20:16
+UTC, without a restart or a stage kept from another run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Result
+     - Time and figures
+   * - build_slice
+     - passed
+     - 3,534 s; final DEF identical to that of sections 3 and 4 (same
+       digest)
+   * - signoff_slice
+     - passed
+     - 844 s; SIGNOFF OPEN, 24 items passed, the figures of section 4
+   * - build_top
+     - passed
+     - 5,015 s, beside the slice's sign-off and trials on the same
+       machine
+   * - signoff_top
+     - failed
+     - 1,751 s; SIGNOFF FAIL, 21 items passed (below)
+   * - timing_checks
+     - failed
+     - 581 s; flat timing, insertion, skew and slice utilization miss
+   * - simulation_checks
+     - passed
+     - 584 s; scan shift (Verilator and Icarus) and four-state reset
+
+The top's stages: synthesis gave 29,141 cells against 26,989 of the RTL
+before the change, with the same 8,270 registers; ABC maps the flattened
+top in one run, and the change moved its mapping (inverters, NAND2 and
+NOR2 up by 1,745, OA22 and OA222 down by 843). The clock stage hung
+refill_a on ``clkbuf_8_36_0_clk_regs`` (3.2 um away) and refill_b on
+``clkbuf_8_6_0_clk_regs`` (5.5 um), both leaves of ``clk``'s ungated
+register tree; the slice pins came 118.9 to 197.0 ps after their targets
+(slice tree 378.0 ps, spine mean 529.8 ps, latest spine register 568.4
+ps), and its hold repair stopped at its cap of 3,927 buffers (RSZ-0060)
+with setup -68.7 ps and hold -87.2 ps. The global route without
+reserves read setup -86.8 ps; its repair (3 slew buffers, 160 setup
+buffers, 385 cells resized) left -63.7 ps. The guide route with the
+reserves had no overflow (595,942 um), and the detailed router ended
+without violations after 10 iterations:
+
+    12885 3459 2877 289 186 90 11 4 4 0
+
+The extraction read setup -68.5 ps and hold -82.9 ps, and the ECO stage
+kept the routed top unchanged.
+
+The top's run failed on six items only through rows of
+``signoff/pending`` that no longer had a failure under them ("nothing
+fails under the pending row ...: remove the row"): equiv, rtl, gatesim
+(all 24 runs on the synthesised and the final netlist, from three random
+starts and all ones), power, ir and clocks now pass. Those rows were
+removed (commit 540078b), and ``signoff run signoff/sor_top.toml`` was
+run again on the same databases with the new list (its own ``--out``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Check
+     - Result
+     - Figure
+   * - equiv, rtl
+     - pass
+     - 8,270 registers, 592 outputs and 1,915 macro inputs proved equal
+       to the synthesised netlist; 8,256 registers, 592 outputs and
+       1,915 macro inputs to the RTL (functional mode, scan_en at 0)
+   * - gatesim, bench, coverage, mutants
+     - pass
+     - 24 gate-level runs; lines 99.70%, branches 99.14%; mutants 27 of
+       30 and 19 of 20
+   * - power, ir
+     - pass
+     - 166.4 mW at SS on the workload (macros 148.3 mW, estimates);
+       drop 1.99% on VDD (12.5 mV at ``u_slice0``) and 1.91% on VSS,
+       against 2%
+   * - clocks
+     - pass
+     - clock-pin slew 51.3 ps at TT, 0 of 8,270 pins over 60 ps; port
+       skew 45.0 ps against 47.15 ps
+   * - drc, lvs, routing, macros, crossings, structure, placement,
+       grid, parasitics, corners, constrained, exceptions, sdc, size,
+       design, lock, goals, faults
+     - pass
+     - 0 router violations; 0 judged markers
+   * - slack
+     - open
+     - setup -63.7 ps at SS in func (``u_directory.stage3_event[6]`` to
+       ``cmd_slot[2]``; 801 of 18,455 endpoints, -20.3 ns), output setup
+       -64.1 ps (``u_slice1/vin0_ready`` to ``vin2_ready``, 8 of 641);
+       hold -80.3 ps at SS (69 endpoints), -71.0 ps at TT (377), -78.8 ps
+       at FF (2,675), both modes
+   * - electrical
+     - open
+     - slew over 0.32 ns on 115 pins at SS, 44 at TT, 58 at FF (worst
+       0.404 ns at ``refill_data[203]/D``); 24 ports meet logic without
+       a buffer (``scan_out[0]``, ``scan_out[16]`` to ``[19]`` and 19
+       more)
+   * - levels
+     - open
+     - the slice's run is OPEN
+
+Setup at SS misses on 801 endpoints: 542 in the patch directory, 128 in
+the spill directory, 54 on the memory request registers and 18 to 26 on
+each of the command registers. Hold at FF misses on 2,675 endpoints:
+1,332 scan shift paths between neighbouring flip-flops (to -33.9 ps),
+992 from the vertex ports to the slices' inputs (to -48.3 ps, -22.8 ns in
+all), 235 from the memory response ports (to -20.4 ps), 55 to other
+slice inputs, 29 from the ``scan_in`` ports to the slices' scan inputs
+(to -78.8 ps) and 32 others. The slices' inputs wait for the slice's
+378 ps tree in its timing view, and the top repairs hold only at its
+clock stage.
+
+The own checks on the two sign-off runs' netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Check
+     - Result
+     - Figure
+   * - Flat timing, both netlists, each level's SPEF
+     - fail
+     - func setup -112.5 ps at SS, +7.5 at TT, +69.1 at FF; shift setup
+       met; func and shift hold -28.6 ps at SS, -29.1 at TT, -53.0 at
+       FF (-12.4 ns in all); every driver annotated
+   * - Clock insertion and skew, flat at SS with derates
+     - fail
+     - insertion 778.3 ps against 595 (``u_slice1/u_slots.counts[254]``),
+       skew 379.2 ps across the hierarchy against 100, 245.0 ps within
+       each slice against 80
+   * - Final targets
+     - fail
+     - slice utilization 59.1% against 54% within 4 points; SLVT share
+       18.4% (slice), 19.5% (top), 18.7% (whole); outline 1.6000:1;
+       channels 10.53 um; pin edges and top layers as planned
+   * - Scan shift, Verilator and Icarus
+     - pass
+     - 49 chains, 21,298 flip-flops, longest 514, all shifted
+   * - Four-state reset simulation
+     - pass
+     - 13 control outputs known after reset on both netlists
+
+This is the project's first ``make signoff`` that built both levels from
+a clean checkout to GDS and ran both sign-off runs and all own checks at
+one commit without a restart. The layout picture ``runs/top_final.png``
+and the drop map ``runs/top_ir_final.png`` come from this run's GDS and
+its sign-off ``ir`` result (``scripts/gds_png.py``,
+``scripts/ir_png.py``); the slice's pictures stand, since its layout is
+the same.

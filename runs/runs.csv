@@ -83,3 +83,10 @@ make_signoff,sor_slice,signoff_fresh_6508629,-25.1,-25.1,-1.1,,0,4163.6
 make_signoff,sor_top,route_guides_6508629,-56.7,-416.7,-7.2,25373,,6754.4
 make_signoff,sor_top,route_e840f01,-57.8,,-76.9,0,0,6338.2
 make_signoff,sor_top,signoff_f45d93d,-71.0,-4895,-82.4,0,0,6139.8
+make_signoff,sor_slice,signoff_fresh_eda152b,-25.1,-25.1,-1.1,,0,4163.6
+make_signoff,sor_top,clock_eda152b,-68.7,-4297.7,-87.2,,,6505.2
+make_signoff,sor_top,route_eda152b,-68.5,-20731.4,-82.9,0,0,
+make_signoff,sor_top,signoff_eda152b,-64.1,-20340,-80.3,0,0,6323.6
+slice_clock_tree,sor_slice,trial_port_buffers_route,-66.1,-1442.9,-23.4,0,0,
+slice_clock_tree,sor_slice,trial_port_buffers_eco,,,,,2073,
+top_route,sor_top,eco_trial_access_retry_iter0,,,,,1990,

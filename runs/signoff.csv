@@ -18,15 +18,16 @@ sor_slice,wire_length_um,408210
 sor_top,bench_cycles,17777
 sor_top,bench_patch_drain_cycles,32
 sor_top,bench_patch_gap_cycles,0
-sor_top,cell_area_um2,6139.83
+sor_top,cell_area_um2,6323.58
 sor_top,core_area_um2,92447.9
 sor_top,die_area_um2,93834.3
 sor_top,excepted_endpoints,484
 sor_top,exceptions,16
-sor_top,hold_slack_ns,-0.082375
+sor_top,hold_slack_ns,-0.080278
 sor_top,max_delays_ns,0.943
 sor_top,period_ns,0.943
-sor_top,setup_slack_ns,-0.070959
-sor_top,synth_cells,26981
+sor_top,power_mw,166.369
+sor_top,setup_slack_ns,-0.064105
+sor_top,synth_cells,29133
 sor_top,timed_endpoints,38200
-sor_top,wire_length_um,512048
+sor_top,wire_length_um,519523

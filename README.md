@@ -19,43 +19,38 @@ kept free of cells.
 
 ## Status
 
-The design is not signed off. Both levels of the current RTL have been
-built to GDS and given a full sign-off run in both modes at every corner
-by `make signoff` in a fresh clone (run `make_signoff`, section 4): the
-slice at commit 6508629, and the top's stages from its route onwards at
-commits e840f01 to f45d93d, which the same clone took in turn (stages
-kept by their inputs' digests). The RTL is frozen at commit 9a0ee6f,
-with two changes after the freeze (doc/plan.rst section 9.3).
+The design is not signed off. `make signoff` built both levels of the
+current RTL from a fresh clone of commit eda152b to GDS in one go, ran the
+full sign-off in both modes at every corner on each, and ran the own
+checks (run `make_signoff`, section 5). The RTL is frozen at commit
+9a0ee6f, with two changes after the freeze (doc/plan.rst section 9.3).
 
-- The slice's run is SIGNOFF OPEN with 24 items passed, the same
-  figures as the clean run of commit 00bd538 (its final DEF is
-  identical): crossings, drc, lvs, routing, IR drop (0.39%), power,
+- The slice's run is SIGNOFF OPEN with 24 items passed, with the figures
+  of the runs before it (its final DEF is identical to that of commit
+  00bd538): crossings, drc, lvs, routing, IR drop (0.39%), power,
   equivalence and gate-level simulation pass. Setup (-25.1 ps at SS on 1
   endpoint), hold (-1.1 ps at FF on 2), clock port skew (101.5 ps),
   clock-pin slew (181.2 ps at TT on 126 pins) and data slew (206 pins at
-  SS) stay open. Its clock nets detour through the channels' congestion
-  on the global route's M4 and M5 reserves (run `slice_clock_tree`,
-  sections 4 to 6).
-- The top's run is SIGNOFF FAIL with 21 items passed: drc, lvs, routing
-  (0 router violations), macros, crossings, bench and coverage pass, and
-  port skew passes. The clock stage had hung memory refill_b on a leaf of
-  a gated tree, so equiv, rtl and gate-level simulation fail, and power
-  and IR could not run (the workload fails on the final netlist). The
-  clock stage now takes leaves of the ungated tree alone (commit
-  497eaa0), checked at the clock stage but not yet routed or signed off.
-  Setup (-60.8 ps, output -71.0 ps), hold (-82.4 ps at SS, -77.0 ps at
-  FF on 3,466 endpoints, at the slices' inputs), clock-pin slew (66.2 ps
-  at TT on 9 pins) and data slew (100 pins at FF) are open.
-- The top repairs hold at its clock stage only: the route stage's 4,078
-  hold buffers for the slices' inputs overflowed its global route
-  (25,373 overflows), and its hold misses come from the slice's 378 ps
-  tree. Without them the top routed without violations in 11
-  iterations, and the west port window no longer stalls (run
-  `top_route`, sections 18 and 19). The top's ECO stage keeps the
-  routed top unchanged, since its router stopped on one flip-flop's pin
-  access (DRT-1231) after every repair tried.
+  SS) stay open. Its clock nets detour on the global route's M4 and M5
+  reserves (run `slice_clock_tree`, sections 4 to 7).
+- The top's run failed on six items only through list rows whose
+  failures had gone; with the rows removed, equiv, rtl, gate-level
+  simulation, power (166.4 mW), IR drop (1.99%) and clocks (clock-pin
+  slew 51.3 ps, port skew 45.0 ps) pass beside drc, lvs, routing and the
+  rest. Setup (-63.7 ps at SS on 801 endpoints, output -64.1 ps), hold
+  (-80.3 ps at SS, -78.8 ps at FF on 2,675 endpoints), data slew (115
+  pins at SS), 24 unbuffered ports and the slice's level stay open.
+- The top repairs hold at its clock stage only (capped at 3,927
+  buffers): route-stage hold buffers for the slices' inputs overflowed
+  its global route, and those misses come from the slice's 378 ps tree.
+  Its ECO stage keeps the routed top unchanged; the router's stop on a
+  pin without access (DRT-1231) that ended every ECO tried is now met by
+  unrouting the pin's cell and routing again (commit dadb6ee, run
+  `top_route`, section 20), not yet used by the top's ECO.
 - The own checks ran in this `make signoff` on both sign-off netlists
-  and parasitics (figures in the table below).
+  and parasitics (figures in the table below): flat timing, clock
+  insertion and skew, and the slice's utilization miss; scan shift and
+  the four-state reset simulation pass.
 
 Every open item is listed in `signoff/pending`.
 
@@ -65,7 +60,7 @@ figure names the run or report that made it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Slice cells (planned) | 24,000 (limit 48,000) | 24,306 at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, run `make_signoff`, section 3 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
-| Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,981 | top synthesis, doc/plan.rst section 10 |
+| Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,666 without buffers and ties (29,133 synthesized) | sign-off `size` and `synth_cells`, run `make_signoff`, section 5 |
 | 64-vertex patch drain | 32 cycles | 32 | bench run `test=workload`, `bench_patch_drain_cycles` |
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
 | Directory hit to first beat | 10 cycles | 8 | RTL assertion, doc/plan.rst section 2.3 |
@@ -73,25 +68,25 @@ figure names the run or report that made it.
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 19; slice 27 and 15 | sign-off mutants in CI, commit d3f73f1 |
 | Slice placed setup WNS at SS, 943 ps | -47 ps or better | -21.3 ps | run `make_signoff`, section 2 (placement stage) |
 | Top placed setup WNS at SS, 943 ps | -47 ps or better | -29.1 ps | run `top_ir_placed` |
-| Slice utilization | 54% (within 4 points) | 54.9% placed, 59.1% routed (over the band) | run `make_signoff`, sections 2 to 4 (`checks/final_targets.tcl` and sign-off `utilisation_pct`) |
+| Slice utilization | 54% (within 4 points) | 54.9% placed, 59.1% routed (over the band) | run `make_signoff`, sections 2 to 5 (`checks/final_targets.tcl` and sign-off `utilisation_pct`) |
 | Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
-| Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 4 |
-| Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 4 |
-| SLVT share | at most 28% | slice 18.4%, top 17.2%, whole 18.2% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 4 |
-| Slice clock tree | 250 ps, 60 ps spread | 387.0 ps mean at SS, 188.9 ps skew | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), run `make_signoff`, sections 3 and 4 |
-| Top clock tree | slice pins matched within 10 ps | slice pins 126.0 to 161.3 ps after their targets (slice tree 378.0 ps), spine not delayed, latest register 571.4 ps | top clock stage of run `make_signoff`, section 4 (log of the clock stage, commit 497eaa0 on the same placement) |
-| Insertion delay, flat | at most 595 ps | 778.6 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `make_signoff`, section 4 |
-| Skew, flat | 100 ps, 80 ps in a slice | 376.4 ps, 245.0 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `make_signoff`, section 4 |
-| Cells, all levels | about 110,000 | 113,016 | sign-off `all_levels_cells`, run `make_signoff`, section 4 |
-| Slice routed setup and hold | 0 ps | -25.1 ps at SS, -1.1 ps at FF | run `make_signoff`, sections 3 and 4 |
-| Top routed setup and hold | 0 ps | -60.8 ps at SS (output -71.0 ps), hold -82.4 ps at SS and -77.0 ps at FF (no repair after the clock stage) | run `make_signoff`, section 4 |
-| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, sections 3 and 4 |
-| Top DRC, LVS, routing | clean | clean (0 judged markers on 198 of 989 windows, 0 router violations) | run `make_signoff`, section 4 |
-| Slice static IR drop, routed | 0.4% of the 2.4% | 0.39% (2.44 mV) | run `make_signoff`, section 3 (sign-off ir) |
-| Top static IR drop, routed | 2.0% of the 2.4% | 1.95% (12.3 mV) on the top of run `signoff_second_pass`; not run on the current top, whose workload fails on its final netlist | run `signoff_second_pass` (sign-off ir) |
-| Power at SS, workload | see the specification | slice 31.96 mW; top 162.6 mW on the top of run `signoff_second_pass`, not run on the current top | runs `make_signoff` (sections 3 and 4) and `signoff_second_pass` (sign-off power) |
+| Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 5 |
+| Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 5 |
+| SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
+| Slice clock tree | 250 ps, 60 ps spread | 387.0 ps mean at SS, 188.9 ps skew | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), run `make_signoff`, sections 3 to 5 |
+| Top clock tree | slice pins matched within 10 ps | slice pins 118.9 to 197.0 ps after their targets (slice tree 378.0 ps), spine not delayed, latest register 568.4 ps | log of the top's clock stage, run `make_signoff`, section 5 |
+| Insertion delay, flat | at most 595 ps | 778.3 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `make_signoff`, section 5 |
+| Skew, flat | 100 ps, 80 ps in a slice | 379.2 ps, 245.0 ps | `make check-clock-tree` on the sign-off netlists and parasitics, run `make_signoff`, section 5 |
+| Cells, all levels | about 110,000 | 114,894 | sign-off `all_levels_cells`, run `make_signoff`, section 5 |
+| Slice routed setup and hold | 0 ps | -25.1 ps at SS, -1.1 ps at FF | run `make_signoff`, sections 3 to 5 |
+| Top routed setup and hold | 0 ps | -63.7 ps at SS (output -64.1 ps), hold -80.3 ps at SS and -78.8 ps at FF (no repair after the clock stage) | run `make_signoff`, section 5 |
+| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, sections 3 to 5 |
+| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 5 |
+| Slice static IR drop, routed | 0.4% of the 2.4% | 0.39% (2.44 mV) | run `make_signoff`, sections 3 to 5 (sign-off ir) |
+| Top static IR drop, routed | 2.0% of the 2.4% | 1.99% (12.5 mV) on VDD, 1.91% on VSS (estimates: typical-only SRAM views) | run `make_signoff`, section 5 (sign-off ir) |
+| Power at SS, workload | see the specification | slice 31.96 mW; top 166.4 mW with the four slices (estimates) | run `make_signoff`, section 5 (sign-off power) |
 
-The figures come from the runs and reports named in the table. The rows of run `make_signoff`, section 4, come from `make signoff` in a fresh clone: the slice of commit 6508629 (identical to that of commit 00bd538 of section 3), the top of commit f45d93d on it, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The rows of run `signoff_second_pass` come from the top's sign-off run on the flow of commit 134c077 with the slice of run `signoff_first_pass`; the rest as landed in commit d73ec2a (the top cell count from commit a4b26b9).
+The figures come from the runs and reports named in the table. The rows of run `make_signoff`, section 5, come from `make signoff` in a fresh clone of commit eda152b, in one go: both levels built to GDS, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The slice's figures are the same in sections 3 to 5 (identical final DEF). The rest are as landed in commit d73ec2a.
 
 ![Placed top](runs/top_place.png)
 
@@ -170,30 +165,33 @@ layout runs or by reading, and are not resolved yet.
   only.
 * The slice's clock on global routes spreads far more than at placement:
   with the route stage's reserves (M2 25%, M3 20%, M4 and M5 10%, M6 5%)
-  its latest register reads 546 ps against 403 ps at the clock stage,
-  and 426 ps with no reserves on M4 to M6; but on those reserves the
-  detailed route converges slowly at the west-edge port buffers and at
-  channel B's south end (run `slice_clock_tree`, section 6). Flat, the
-  clock reads 778.6 ps of insertion and 245.0 ps of skew within a slice
-  (run `make_signoff`, section 4).
+  its latest register reads 546 ps against 403 ps at the clock stage
+  (run `slice_clock_tree`, section 6). Flat, the clock reads 778.3 ps of
+  insertion and 245.0 ps of skew within a slice (run `make_signoff`,
+  section 5). A trial that places the port buffers by global placement,
+  repairs the clock stage's hold with the kit's hold cells and keeps
+  reserves on M2 and M3 alone routed the slice's tree at 311.2 to 427.2
+  ps with 98.8 ps of clock-pin slew, in half the router's iterations;
+  but every ECO tried on its routed slice, even 21 hold cells, left
+  violations that the router did not clear, and the same placement with
+  the flow's reserves stopped at GRT-0228 (run `slice_clock_tree`,
+  section 7). The flow is unchanged.
 * Cloned clock gates and the builder's sink clustering did not bring the
   slice's insertion down (run `slice_clock_tree`, section 5).
-* The top's ECO stage makes no repair: its router stopped (DRT-1231) on
-  the scan-enable pin of flip-flop `mem_req_data[129]` after setup
-  sizing, after threshold-voltage swaps alone and after a slew repair
-  alone (run `make_signoff`, section 4); whether the last attempt had
-  changed that flip-flop is not known, nor is the cause.
+* The top's ECO stage makes no repair. Its router had stopped (DRT-1231)
+  on the scan-enable pin of flip-flop `mem_req_data[129]` after every
+  repair tried (run `make_signoff`, section 4), and a slice's router
+  stops the same way with no repair at all; the ECO routes now unroute
+  the named pin's cell and route again (run `top_route`, section 20),
+  but no ECO of the top has been run through with it.
 * The top repairs no hold after its clock stage; its hold misses at the
-  slices' inputs follow from the slice's tree (run `make_signoff`,
-  section 4).
-* Memory refill_b was clocked by a gated tree on the top of run
-  `make_signoff`, section 4 (equiv, rtl and gate-level simulation fail);
-  the clock stage's fix (commit 497eaa0) is checked at the clock stage
-  only. The rtl check's unmatched register `cap_keep[0]` is not yet
-  explained.
-* `make signoff` has not yet run in one go at one commit: the record of
-  section 4 took the commits from 6508629 to f45d93d in the same clone
-  for the top's route, ECO and final stages.
+  slices' inputs follow from the slice's tree, and its 1,332 scan shift
+  misses at FF from the clock stage's cap on hold buffers (run
+  `make_signoff`, section 5).
+* ABC maps the flattened top in one run, so a small RTL change moves its
+  cell count: the change of the beat record's keep bit took the top from
+  26,989 to 29,141 synthesized cells with the same registers (run
+  `make_signoff`, section 5).
 * The slice's `bist_enable` register drives the write data of all four
   banks through about 20 repeaters.
 * The rule of `head_busy` is redundant in the RTL, because the walker has
@@ -232,8 +230,5 @@ layout runs or by reading, and are not resolved yet.
   synchronizer's first stage by structure, since its RTL name does not
   survive synthesis. The SDCs set no clock-path transition limit, so clock
   slew is judged by sign-off's 60 ps at TT alone.
-* `make signoff` from a clean checkout has not yet built both levels to
-  GDS in one go: the run of commit 134c077 stopped at the slice's global
-  route, and the run resumed in one clone from commit 73f6edb to 00bd538
-  built the slice to GDS and its sign-off run, but not the top (run
-  `make_signoff`).
+* The top's IR drop on VDD (1.99%) stands 0.01 points under its 2.0%
+  share, with typical-only SRAM views (run `make_signoff`, section 5).
