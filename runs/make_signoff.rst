@@ -531,8 +531,10 @@ The top's run failed on six items only through rows of
 fails under the pending row ...: remove the row"): equiv, rtl, gatesim
 (all 24 runs on the synthesised and the final netlist, from three random
 starts and all ones), power, ir and clocks now pass. Those rows were
-removed (commit 540078b), and ``signoff run signoff/sor_top.toml`` was
-run again on the same databases with the new list (its own ``--out``).
+removed (commit 540078b), and ``signoff run signoff/sor_top.toml -j 8``
+was run again in the clone on the same databases with the new list (its
+own ``--out``, 20:17 to 20:47 UTC): SIGNOFF OPEN, 28 items passed, with
+slack, electrical and levels open, the figures below.
 
 .. list-table::
    :header-rows: 1

@@ -480,6 +480,10 @@ the same counts. Cut down in trials of 8 iterations (3 threads each):
    * - Sizing alone (72 up, 102 swaps)
      - 205
      - 4514 ... (stopped)
+   * - Hold cells alone, with the nets of every cell within 0.5 um of
+       a new or moved cell routed again too
+     - 351
+     - 1381 654 634 609 609 609 609 609 609 (stopped at 609)
    * - Hold cells and setup repair by threshold-voltage swaps (181
        swaps, 11 sized up; the swapped cells kept their wires)
      - 71

@@ -34,7 +34,8 @@ checks (run `make_signoff`, section 5). The RTL is frozen at commit
   SS) stay open. Its clock nets detour on the global route's M4 and M5
   reserves (run `slice_clock_tree`, sections 4 to 7).
 - The top's run failed on six items only through list rows whose
-  failures had gone; with the rows removed, equiv, rtl, gate-level
+  failures had gone; with the rows removed, its run again on the same
+  databases is SIGNOFF OPEN with 28 items passed: equiv, rtl, gate-level
   simulation, power (166.4 mW), IR drop (1.99%) and clocks (clock-pin
   slew 51.3 ps, port skew 45.0 ps) pass beside drc, lvs, routing and the
   rest. Setup (-63.7 ps at SS on 801 endpoints, output -64.1 ps), hold
