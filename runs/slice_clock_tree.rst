@@ -484,6 +484,15 @@ the same counts. Cut down in trials of 8 iterations (3 threads each):
        a new or moved cell routed again too
      - 351
      - 1381 654 634 609 609 609 609 609 609 (stopped at 609)
+   * - Hold cells alone, the ECO's full route (40 iterations, then the
+       violating nets unrouted and routed again, twice)
+     - 39
+     - 102 31 34 25 ... 25; after each round 122 32 25 ... 25 (the same
+       25)
+   * - Hold cells alone, with the placement padding of the placement
+       stage (1 site each side) for the new cells
+     - 39
+     - 133 41 44 35 35 35 (stopped at 35)
    * - Hold cells and setup repair by threshold-voltage swaps (181
        swaps, 11 sized up; the swapped cells kept their wires)
      - 71
