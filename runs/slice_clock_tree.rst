@@ -498,6 +498,12 @@ the same counts. Cut down in trials of 8 iterations (3 threads each):
      - 71
      - 5917 3178 (stopped)
 
+The 25 violations left by the hold cells alone (read on that ECO's
+database after 6 iterations) lie over existing cells, only 2 of them
+beside a new hold cell, most in channel A (x 55 to 66 um) and by the east
+edge (x 156 to 160 um); each pairs a net routed again by the ECO with a
+finished one, and unrouting both (the rounds) brought the same 25 back.
+
 Only the router's own stop (DRT-1231, on the scan-enable pin of
 ``u_slots.entry[17].tag[7]`` in every trial) was mended (the pin's cell
 loses its nets' wires and the route runs again; commit dadb6ee). Every
