@@ -584,8 +584,9 @@ slack, electrical and levels open, the figures below.
      - the slice's run is OPEN
 
 Setup at SS misses on 801 endpoints: 542 in the patch directory, 128 in
-the spill directory, 54 on the memory request registers and 18 to 26 on
-each of the command registers. Hold at FF misses on 2,675 endpoints:
+the spill directory, 54 on the memory request registers, 54 on the
+command registers (tag 26, slot 18, operation 8, valid 2) and 23 others
+(14 in the packers, 5 on the spill free count). Hold at FF misses on 2,675 endpoints:
 1,332 scan shift paths between neighbouring flip-flops (to -33.9 ps),
 992 from the vertex ports to the slices' inputs (to -48.3 ps, -22.8 ns in
 all), 235 from the memory response ports (to -20.4 ps), 55 to other
