@@ -96,6 +96,27 @@ proc route_eco {report adjustments {iterations 10}} {
   puts "eco: $left nets with violations after the route among the finished wires"
   if {!$left} return
 
+  # A few violations left among finished wires: the nets in each
+  # violation's region (its own nets and those of every cell within 2 um,
+  # then 5 um) lose their wires and are routed again on their guides.
+  # The top's ECO left one violation after its incremental route, and
+  # the whole-top re-route that followed took 45 minutes and left one too
+  # (run top_clock_trunk, section 7).
+  set round 0
+  foreach margin {2.0 5.0} {
+    incr round
+    set nets [region_nets $report $margin]
+    puts "eco: region rip-up $round, [dict size $nets] nets within $margin um of the violations lose their wires"
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set report [file rootname $report].region$round.rpt
+    route_keeping_access -output_drc $report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 32
+    set left [llength [violation_nets $report]]
+    puts "eco: $left nets with violations after region rip-up $round"
+    if {!$left} return
+  }
+
   set block [ord::get_db_block]
   set nets 0
   foreach net [$block getNets] {
@@ -168,6 +189,38 @@ proc route_keeping_access {args} {
     }
     puts "eco: route attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access; [dict size $nets] nets of their cells (margin $margin um) lose their wires"
   }
+}
+
+# Signal nets of a router report's violations and of the cells within
+# margin um of each violation's box, as a dict name -> net. A violation
+# without a box stops the stage.
+proc region_nets {report margin} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [violation_nets $report] { dict set nets [$net getName] $net }
+  set handle [open $report]
+  set boxes [regexp -all -inline {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} [read $handle]]
+  close $handle
+  if {![llength $boxes] && [dict size $nets]} { error "router report $report: violations without a box" }
+  set dbu [ord::microns_to_dbu $margin]
+  set regions {}
+  foreach {- x0 y0 x1 y1} $boxes {
+    lappend regions [list [expr {[ord::microns_to_dbu $x0] - $dbu}] [expr {[ord::microns_to_dbu $y0] - $dbu}] \
+                          [expr {[ord::microns_to_dbu $x1] + $dbu}] [expr {[ord::microns_to_dbu $y1] + $dbu}]]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+      }
+      break
+    }
+  }
+  return $nets
 }
 
 # Signal nets named in a router report. A line that names no known net

@@ -466,6 +466,101 @@ proc report_clock_arrivals {file} {
 report_clock_arrivals $reports/clock.arrivals.rpt
 
 # ----------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------
+# Sign-off holds each port register to the level's port skew around the
+# mean of the registers. The builder hung the core reset's synchronizer
+# (both stages, by the south edge) on a leaf 98 um away, and the slow
+# leaf step put a buffer beside them: they arrived 58.3 ps after the mean
+# at SS (top trial, run top_clock_trunk, section 7). A port register
+# that arrives more than 15 ps after the mean here skips a stage: the
+# buffer that drives its leaf net (a split buffer, if one stands beside
+# it, with its loads) is fed from the net above that net's driver.
+
+# Flip-flops joined to a port directly or through one buffer
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk reg_clk}} continue
+    set nets [list [$bterm getNet]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} { lappend nets [$other getNet] }
+        }
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+          dict set registers [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+
+proc spine_mean {} {
+  return [mean [lmap pin [register_clock_pins clk] {get_property $pin arrival_max_rise}]]
+}
+
+set mean_arrival [spine_mean]
+set clk_pins {}
+foreach pin [register_clock_pins clk] { dict set clk_pins [get_full_name $pin] $pin }
+set moved {}
+foreach register [port_registers] {
+  set name [$register getName]
+  if {![dict exists $clk_pins $name/CLK]} continue
+  set pin [dict get $clk_pins $name/CLK]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival <= $mean_arrival + 15.0} continue
+  set driver [clock_driver [$register findITerm CLK]]
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
+  # The buffer that the leaf net feeds: the split buffer where there is one
+  set moving $driver
+  if {[string match clkbuf_split_* [$driver getName]]} {
+    set driver [clock_driver [$driver findITerm A]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
+  } else {
+    set moving $register
+  }
+  if {[string match clktrunk* [$driver getName]]} continue
+  set upper [[$driver findITerm A] getNet]
+  if {[dict exists $moved [$moving getName]]} continue
+  dict set moved [$moving getName] 1
+  set iterm [expr {$moving eq $register ? [$register findITerm CLK] : [$moving findITerm A]}]
+  $iterm disconnect
+  $iterm connect $upper
+  puts [format "clock: port register %s at %.1f ps (mean %.1f): %s moves from %s's net to %s" \
+    $name $arrival $mean_arrival [$moving getName] [$driver getName] [$upper getName]]
+}
+puts "clock: [dict size $moved] late port registers' leaves moved up a stage"
+estimate_parasitics -placement
+report_clock_arrivals $reports/clock.arrivals.rpt
+set mean_arrival [spine_mean]
+foreach register [port_registers] {
+  if {![dict exists $clk_pins [$register getName]/CLK]} continue
+  set pin [dict get $clk_pins [$register getName]/CLK]
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean_arrival}]
+  if {abs($offset) > 15.0} {
+    puts [format "clock: port register %s %+.1f ps from the mean" [$register getName] $offset]
+  }
+}
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 # Both corners are loaded. The memories need about 50 ps of hold at every
