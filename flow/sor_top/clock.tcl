@@ -517,37 +517,43 @@ proc spine_mean {} {
   return [mean [lmap pin [register_clock_pins clk] {get_property $pin arrival_max_rise}]]
 }
 
-set mean_arrival [spine_mean]
 set clk_pins {}
 foreach pin [register_clock_pins clk] { dict set clk_pins [get_full_name $pin] $pin }
-set moved {}
-foreach register [port_registers] {
-  set name [$register getName]
-  if {![dict exists $clk_pins $name/CLK]} continue
-  set pin [dict get $clk_pins $name/CLK]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival <= $mean_arrival + 15.0} continue
-  set driver [clock_driver [$register findITerm CLK]]
-  if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
-  # The buffer that the leaf net feeds: the split buffer where there is one
-  set moving $driver
-  if {[string match clkbuf_split_* [$driver getName]]} {
-    set driver [clock_driver [$driver findITerm A]]
+# Up to three passes, a stage each: one stage took the synchronizer from
+# 45.4 to 29.5 ps after the mean on a trial of this stage.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set mean_arrival [spine_mean]
+  set moved {}
+  foreach register [port_registers] {
+    set name [$register getName]
+    if {![dict exists $clk_pins $name/CLK]} continue
+    set pin [dict get $clk_pins $name/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= $mean_arrival + 15.0} continue
+    set driver [clock_driver [$register findITerm CLK]]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
-  } else {
-    set moving $register
+    # The buffer that the leaf net feeds: the split buffer where there is one
+    set moving $driver
+    if {[string match clkbuf_split_* [$driver getName]]} {
+      set driver [clock_driver [$driver findITerm A]]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
+    } else {
+      set moving $register
+    }
+    if {[string match clktrunk* [$driver getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    if {[dict exists $moved [$moving getName]]} continue
+    dict set moved [$moving getName] 1
+    set iterm [expr {$moving eq $register ? [$register findITerm CLK] : [$moving findITerm A]}]
+    $iterm disconnect
+    $iterm connect $upper
+    puts [format "clock: pass %d, port register %s at %.1f ps (mean %.1f): %s moves from %s's net to %s" \
+      $pass $name $arrival $mean_arrival [$moving getName] [$driver getName] [$upper getName]]
   }
-  if {[string match clktrunk* [$driver getName]]} continue
-  set upper [[$driver findITerm A] getNet]
-  if {[dict exists $moved [$moving getName]]} continue
-  dict set moved [$moving getName] 1
-  set iterm [expr {$moving eq $register ? [$register findITerm CLK] : [$moving findITerm A]}]
-  $iterm disconnect
-  $iterm connect $upper
-  puts [format "clock: port register %s at %.1f ps (mean %.1f): %s moves from %s's net to %s" \
-    $name $arrival $mean_arrival [$moving getName] [$driver getName] [$upper getName]]
+  puts "clock: pass $pass, [dict size $moved] late port registers' leaves moved up a stage"
+  if {![dict size $moved]} break
+  estimate_parasitics -placement
 }
-puts "clock: [dict size $moved] late port registers' leaves moved up a stage"
 estimate_parasitics -placement
 report_clock_arrivals $reports/clock.arrivals.rpt
 set mean_arrival [spine_mean]
