@@ -541,12 +541,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set moving $register
     }
     if {[string match clktrunk* [$driver getName]]} continue
-    # Skipping the driver saves about its own stage delay; a move that
-    # would land further from the mean is not made (a third pass took a
+    # The moved pin then arrives about when the driver's input does, plus
+    # the split buffer's own stage where there is one. A move that would
+    # land further from the mean is not made (a third pass took a
     # register from +18.6 to -41.4 ps on the trial).
-    set stage [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] -
-                     [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-    if {abs($arrival - $stage - $mean_arrival) >= $arrival - $mean_arrival} continue
+    set landing [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+    if {$moving ne $register} {
+      set landing [expr {$landing + $arrival - [get_property [get_pins [$moving getName]/A] arrival_max_rise]}]
+    }
+    if {abs($landing - $mean_arrival) >= $arrival - $mean_arrival} continue
     set upper [[$driver findITerm A] getNet]
     if {[dict exists $moved [$moving getName]]} continue
     dict set moved [$moving getName] 1
