@@ -161,7 +161,7 @@ committed files.
 | `checks/` | the project's own sign-off scripts: flat timing, clock tree, layout targets, scan shift, reset |
 | `scripts/` | CI, `make signoff`, covers and layout picture scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `doc/` | plan, interface specification, design review, budgets |
+| `doc/` | plan, interface specification, design review, budgets, [integration datasheet](doc/integration.rst) for the chip team |
 | `runs/` | run table `runs.csv` (one row per run and stage: setup WNS and TNS, hold WNS in ps, global-route overflow, DRC count, or the router's violations where a detailed route was stopped, cell area in um2), run records and pictures |
 
 ## Known weaknesses
