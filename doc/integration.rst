@@ -162,11 +162,11 @@ following rules:
 
 Within a window or edge the pin placer picks each position and layer (M4
 on the west and east edges, and M3, M5 or M7 on the north and south
-edges), at least two tracks apart. The positions below are those of the top trial's
-routed database and will move with the next floorplan, except those of
-``clk`` and the vertex ports, which are fixed by the script. Each window
-keeps 1 um clear of the spine's edge and of the buffer, so that every wire
-runs north into the spine's rows.
+edges), at least two tracks apart. The positions below are those of the
+top trial's routed database and will move with the next floorplan, except
+those of ``clk`` and the vertex ports, which are fixed by the script. Each
+window keeps 1 um clear of the spine's edge and of the buffer, so that
+every wire runs north into the spine's rows.
 
 Every budget counts from the mean clock arrival at the top's own registers
 (section 3.4), with 0 ps as the minimum delay. Each input is driven by
