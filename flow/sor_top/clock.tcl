@@ -541,23 +541,30 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set moving $register
     }
     if {[string match clktrunk* [$driver getName]]} continue
-    # The moved pin then arrives about when the driver's input does, plus
-    # the split buffer's own stage where there is one. A move that would
-    # land further from the mean is not made (a third pass took a
-    # register from +18.6 to -41.4 ps on the trial).
-    set landing [get_property [get_pins [$driver getName]/A] arrival_max_rise]
-    if {$moving ne $register} {
-      set landing [expr {$landing + $arrival - [get_property [get_pins [$moving getName]/A] arrival_max_rise]}]
-    }
-    if {abs($landing - $mean_arrival) >= $arrival - $mean_arrival} continue
     set upper [[$driver findITerm A] getNet]
     if {[dict exists $moved [$moving getName]]} continue
-    dict set moved [$moving getName] 1
+
+    # The move is kept only where it brings the register nearer the mean:
+    # neither the stage delay nor the driver's input arrival foretold the
+    # new leaf wire (a third pass took a register from +18.6 to -41.4 ps
+    # on a trial of this stage).
     set iterm [expr {$moving eq $register ? [$register findITerm CLK] : [$moving findITerm A]}]
+    set lower [$iterm getNet]
     $iterm disconnect
     $iterm connect $upper
-    puts [format "clock: pass %d, port register %s at %.1f ps (mean %.1f): %s moves from %s's net to %s" \
-      $pass $name $arrival $mean_arrival [$moving getName] [$driver getName] [$upper getName]]
+    estimate_parasitics -placement
+    set landing [get_property $pin arrival_max_rise]
+    if {abs($landing - $mean_arrival) >= $arrival - $mean_arrival} {
+      $iterm disconnect
+      $iterm connect $lower
+      estimate_parasitics -placement
+      puts [format "clock: pass %d, port register %s at %.1f ps (mean %.1f) stays: %.1f ps a stage up" \
+        $pass $name $arrival $mean_arrival $landing]
+      continue
+    }
+    dict set moved [$moving getName] 1
+    puts [format "clock: pass %d, port register %s from %.1f to %.1f ps (mean %.1f): %s moves from %s's net to %s" \
+      $pass $name $arrival $landing $mean_arrival [$moving getName] [$driver getName] [$upper getName]]
   }
   puts "clock: pass $pass, [dict size $moved] late port registers' leaves moved up a stage"
   if {![dict size $moved]} break
