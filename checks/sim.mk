@@ -1,5 +1,5 @@
 # ======================================================================
-# sim.mk : scan shift and reset simulations of RTL and netlists
+# sim.mk : scan, reset and BIST simulations of RTL and netlists
 # ======================================================================
 
 PYTHON  ?= python3
@@ -17,9 +17,10 @@ TOP_NETLIST   ?= $(call netlist_of,sor_top)
 need_netlists = @test -n "$(SLICE_NETLIST)" -a -n "$(TOP_NETLIST)" || (echo "error: no netlist of sor_slice or sor_top"; echo FAIL; exit 1)
 
 .PHONY: own-sim-checks check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist \
-        cell-models bad-scan-link bad-scan-inverter bad-scan-enable bad-scan-unknown bad-reset-rtl
+        check-bist-final check-bist-rtl cell-models bad-scan-link bad-scan-inverter bad-scan-enable \
+        bad-scan-unknown bad-reset-rtl bad-bist-restart bad-bist-write
 
-own-sim-checks: check-scan-shift check-reset-x
+own-sim-checks: check-scan-shift check-reset-x check-bist-final
 
 # ----------------------------------------------------------------------
 # Cell models
@@ -80,6 +81,28 @@ check-reset-x-netlist: $(CELL_MODEL) $(GATE_MODEL)
 	  --work $(SIM_DIR)/reset_netlist
 
 # ----------------------------------------------------------------------
+# BIST march at every macro
+# ----------------------------------------------------------------------
+BIST_PLUSARGS = +test=bist +seed=10 +period_ns=0.943
+BIST_FAULT    = tests/faults/bank_stuck_bit.patch
+BIST_MACROS   = 20
+BIST_CHECK    = $(PYTHON) checks/sim/bist_final.py --bench tb/sor_tb.sv --plusargs "$(BIST_PLUSARGS)" \
+                  --macros $(BIST_MACROS)
+BIST_NETLISTS = --netlist $(TOP_NETLIST) --block $(SLICE_NETLIST) --models $(SIM_MODELS)
+BIST_RTL      = --sources $(SIM_RTL) --models $(GATE_MODEL) checks/sim/icg_model.v $(MACRO_MODELS)
+
+# The stuck bit must turn the BIST register to fail on the banks alone,
+# with every macro still marched.
+check-bist-final: $(CELL_MODEL) $(GATE_MODEL)
+	$(need_netlists)
+	$(BIST_CHECK) $(BIST_NETLISTS) --work $(SIM_DIR)/bist_final
+	$(BIST_CHECK) $(BIST_NETLISTS) --fault $(BIST_FAULT) --work $(SIM_DIR)/bist_final_fault
+
+check-bist-rtl: $(GATE_MODEL)
+	$(BIST_CHECK) $(BIST_RTL) --work $(SIM_DIR)/bist_rtl
+	$(BIST_CHECK) $(BIST_RTL) --fault $(BIST_FAULT) --work $(SIM_DIR)/bist_rtl_fault
+
+# ----------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------
 # Each of these must end in FAIL. The scan faults sit in stage 100 of the
@@ -104,3 +127,24 @@ bad-reset-rtl: $(GATE_MODEL)
 	! diff -q rtl/top/sor_reg_front.v $(SIM_BAD_DIR)/rtl/rtl/top/sor_reg_front.v > /dev/null
 	$(PYTHON) checks/sim/reset_x.py --sources $(addprefix $(SIM_BAD_DIR)/rtl/,$(SIM_RTL)) $(GATE_MODEL) \
 	  checks/sim/icg_model.v $(MACRO_MODELS) --work $(SIM_BAD_DIR)/reset_rtl
+
+# The top's march counter keeps its end flag from the previous run, so
+# every later run ends at once with the top's macros untouched while the
+# BIST register still reads pass.
+bad-bist-restart: $(GATE_MODEL)
+	rm -rf $(SIM_BAD_DIR)/bist_rtl
+	mkdir -p $(SIM_BAD_DIR)/bist_rtl
+	cp --parents $(SIM_RTL) $(SIM_BAD_DIR)/bist_rtl
+	sed -i "s/^    if (clear | start_reg) begin$$/    if (clear) begin/" $(SIM_BAD_DIR)/bist_rtl/rtl/top/sor_top_bist.v
+	! diff -q rtl/top/sor_top_bist.v $(SIM_BAD_DIR)/bist_rtl/rtl/top/sor_top_bist.v > /dev/null
+	$(BIST_CHECK) --sources $(addprefix $(SIM_BAD_DIR)/bist_rtl/,$(SIM_RTL)) \
+	  --models $(GATE_MODEL) checks/sim/icg_model.v $(MACRO_MODELS) --work $(SIM_BAD_DIR)/bist_restart
+
+# Refill buffer B's write enable is tied low in the top's netlist.
+bad-bist-write: $(CELL_MODEL) $(GATE_MODEL)
+	$(need_netlists)
+	mkdir -p $(SIM_BAD_DIR)
+	sed '/u_refill_b\.u_ram /s/\.we_in([^)]*)/.we_in(1'"'"'b0)/' $(TOP_NETLIST) > $(SIM_BAD_DIR)/sor_top_bist_write.v
+	! diff -q $(TOP_NETLIST) $(SIM_BAD_DIR)/sor_top_bist_write.v > /dev/null
+	$(BIST_CHECK) --netlist $(SIM_BAD_DIR)/sor_top_bist_write.v --block $(SLICE_NETLIST) --models $(SIM_MODELS) \
+	  --work $(SIM_BAD_DIR)/bist_write
