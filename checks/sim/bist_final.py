@@ -255,13 +255,12 @@ def main():
     for instance in sorted(instances, key=lambda instance: names[instance][1]):
         name, bit = names[instance]
         entries = [watches[number][instance] for number in done if instance in watches.get(number, {})]
-        marched = 0
-        for number, entry in zip(done, entries):
-            found = row_failures(entry)
-            if found:
-                failures.append(f"{name}, window {number}: {'; '.join(found)}")
-            else:
-                marched += 1
+        missed = [(number, row_failures(entry)) for number, entry in zip(done, entries) if row_failures(entry)]
+        marched = len(entries) - len(missed)
+        if missed:
+            number, found = missed[0]
+            failures.append(f"{name}: not marched in {len(missed)} of {len(done)} runs, "
+                            f"first window {number}: {'; '.join(found)}")
         rows = entries[0]["rows"]
         writes = (min(entry["writes_low"] for entry in entries), max(entry["writes_high"] for entry in entries))
         reads = (min(entry["reads_low"] for entry in entries), max(entry["reads_high"] for entry in entries))
