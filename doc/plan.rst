@@ -1169,7 +1169,9 @@ in ``make signoff``: flat timing across the hierarchy with both netlists and
 each level's extraction at every mode and corner, clock insertion delay and
 skew measured flat at SS with derates, the final layout targets (outline,
 utilization, channels, pins, Vt mix), the scan shift simulation through
-every chain, and the four-state reset simulation (``checks/``). Each was
+every chain, the four-state reset simulation, and the bench's BIST run with
+the march counted at every macro's pins, also with the bank model's stuck
+bit (``checks/``). Each was
 seen to fail on a generated bad input (``make check-timing-bad-inputs``,
 ``make bad-scan-link`` and the other ``bad-*`` targets). An unmet figure
 is listed in ``signoff/pending`` under a key without a colon.

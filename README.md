@@ -60,8 +60,11 @@ judged by `signoff run` into a folder of its own:
 - On the trials' sign-off netlists (slice r4 with the top's trial),
   `make own-sim-checks` passed: 49 chains, 21,342 flip-flops, the
   longest 516, shifted in Verilator and Icarus, and the four-state reset
-  (run `top_clock_trunk`, section 7). The final targets check has not
-  been run on the top's trial.
+  (run `top_clock_trunk`, section 7). On the same netlists the BIST check
+  counted March C- in every row of all 20 macros in each of the bench's
+  29 BIST runs, with `BIST` reading pass, and the planted stuck bit
+  turned `BIST` to fail on the 16 banks alone (run `bist_final`). The
+  final targets check has not been run on the top's trial.
 
 Every open item is listed in `signoff/pending`.
 
@@ -141,7 +144,8 @@ Other targets:
 | `make top-bump-sources` | writes `signoff/sor_top.sources.toml`, sign-off's feed points under the bumps, from the floorplan's grid |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
 | `make own-timing-checks` | flat timing across the hierarchy, clock insertion and skew, final layout targets (`checks/`) |
-| `make own-sim-checks` | scan shift through every chain and the four-state reset simulation (`checks/sim/`) |
+| `make own-sim-checks` | scan shift through every chain, the four-state reset simulation and the BIST march at every macro with and without the stuck bank bit (`checks/sim/`) |
+| `make check-bist-rtl` | the BIST march check on the RTL |
 | `make check-timing-bad-inputs`, `make bad-scan-link` and the other `bad-*` targets | each own check on an input that must fail it |
 | `make covers` | the bench with the model counterexample covers bound in (outside CI) |
 
@@ -158,7 +162,7 @@ committed files.
 | `tests/` | case generator, generated cases, planted faults |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library and per-block stages |
-| `checks/` | the project's own sign-off scripts: flat timing, clock tree, layout targets, scan shift, reset |
+| `checks/` | the project's own sign-off scripts: flat timing, clock tree, layout targets, scan shift, reset, BIST march |
 | `scripts/` | CI, `make signoff`, covers and layout picture scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface specification, design review, budgets |
@@ -264,9 +268,13 @@ layout runs or by reading, and are not resolved yet.
   second completes, as the interface specification states in section 8.
 * Sustained one-vertex patches run below one patch a cycle, because each
   patch needs its own directory event and the event link has two credits.
-* The bench cannot see whether a repeated BIST run marched the top's
-  macros, because it cannot plant a macro fault; such a fault was found by
-  reading and fixed.
+* The bench alone cannot see whether a BIST run marched every macro.
+  `make check-bist-final` counts the march at each macro's pins and has
+  shown it for every run on slice r4 and the top's routed trial without
+  its ECO, but not yet on an ECO'd top or a present `make signoff` (run
+  `bist_final`). At the top's shorter macros a march read cannot be told
+  from a read of an aliased row, and the check runs in two states from
+  one start.
 * The scan shift check proves chain order and polarity at zero delay, and
   the reset check covers both resets together only. Both find a
   synchronizer's first stage by structure, since its RTL name does not
