@@ -18,7 +18,7 @@ need_netlists = @test -n "$(SLICE_NETLIST)" -a -n "$(TOP_NETLIST)" || (echo "err
 
 .PHONY: own-sim-checks check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist \
         check-bist-final check-bist-rtl cell-models bad-scan-link bad-scan-inverter bad-scan-enable \
-        bad-scan-unknown bad-reset-rtl bad-bist-restart bad-bist-write
+        bad-scan-unknown bad-reset-rtl bad-bist-restart bad-bist-order bad-bist-write
 
 own-sim-checks: check-scan-shift check-reset-x check-bist-final
 
@@ -139,6 +139,17 @@ bad-bist-restart: $(GATE_MODEL)
 	! diff -q rtl/top/sor_top_bist.v $(SIM_BAD_DIR)/bist_rtl/rtl/top/sor_top_bist.v > /dev/null
 	$(BIST_CHECK) --sources $(addprefix $(SIM_BAD_DIR)/bist_rtl/,$(SIM_RTL)) \
 	  --models $(GATE_MODEL) checks/sim/icg_model.v $(MACRO_MODELS) --work $(SIM_BAD_DIR)/bist_restart
+
+# The slices march elements 3 and 4 upwards like the others. BIST still
+# passes, and only the address order shows it.
+bad-bist-order: $(GATE_MODEL)
+	rm -rf $(SIM_BAD_DIR)/bist_order_rtl
+	mkdir -p $(SIM_BAD_DIR)/bist_order_rtl
+	cp --parents $(SIM_RTL) $(SIM_BAD_DIR)/bist_order_rtl
+	sed -i "s/^  assign \(next_\)\{0,1\}down = .*;$$/  assign \1down = 1'b0;/" $(SIM_BAD_DIR)/bist_order_rtl/rtl/slice/sor_slice_bist.v
+	! diff -q rtl/slice/sor_slice_bist.v $(SIM_BAD_DIR)/bist_order_rtl/rtl/slice/sor_slice_bist.v > /dev/null
+	$(BIST_CHECK) --sources $(addprefix $(SIM_BAD_DIR)/bist_order_rtl/,$(SIM_RTL)) \
+	  --models $(GATE_MODEL) checks/sim/icg_model.v $(MACRO_MODELS) --work $(SIM_BAD_DIR)/bist_order
 
 # Refill buffer B's write enable is tied low in the top's netlist.
 bad-bist-write: $(CELL_MODEL) $(GATE_MODEL)

@@ -46,10 +46,12 @@ as before. ``make check-bist-rtl`` runs both on the RTL.
 2 Runs
 ======
 
-The following table lists the runs. All were made on commit 086ac9b of
-this record's branch, in Verilator 5.046 with zero delay, the cell models
-from the kit's SS Liberty and the ICG model of the scan shift check, two
-build jobs and one simulation thread.
+The following table lists the runs. They used the check as it stands in
+commit c4f6767 (``make bad-bist-order`` came later, with no change to the
+check itself), in Verilator 5.046 with zero delay, the cell models from
+the kit's SS Liberty and the ICG model of the scan shift check, two build
+jobs and one simulation thread. The RTL build times are those of the
+first build, which the repeat reused.
 
 .. list-table::
    :header-rows: 1
@@ -62,13 +64,13 @@ build jobs and one simulation thread.
      - Result
    * - Netlists
      - slice trial r4 with the top's routed trial
-     - 523.9
-     - 14.1
+     - 481.5
+     - 10.8
      - PASS
    * - Netlists, stuck bit
      - the same
-     - 559.9
-     - 0.5
+     - 482.7
+     - 0.4
      - PASS
    * - RTL
      - design.json files
@@ -84,8 +86,9 @@ build jobs and one simulation thread.
 The slice's netlist is the sign-off netlist of trial r4 (run
 ``slice_clock_tree``, section 8). The top's is the sign-off netlist of its
 routed trial on slice r3's views, judged without its ECO (run
-``top_clock_trunk``, section 7). ``make check-bist-final`` took 18 min 26 s
-in all for both netlist runs.
+``top_clock_trunk``, section 7). ``make check-bist-final`` took 16 min 21 s
+in all for both netlist runs (18 min 26 s in its first run, with the
+same figures).
 
 On the netlists the bench started BIST 35 times. 29 runs ended with done
 (the idle start, the start after patches 0 to 99, and 27 of the 32 raced
@@ -273,7 +276,7 @@ Three counts outside the march were seen, and the check allows each:
   run and a refill buffer row 30 more.
 * In the first run after reset each top macro is written twice with 0 at
   row 0. The start cycle writes row 0 while the address counter is held,
-  because ``march_end`` is still low from reset; later runs start with it
+  because ``march_end`` is still low from reset. Later runs start with it
   high from the run before. The repeated write leaves the march intact.
 * In window 5 on the netlists, the second of the raced starts, the patch
   directory and slice 1's bank 0 each took one write of other data after
@@ -283,7 +286,7 @@ Three counts outside the march were seen, and the check allows each:
 4 Bad inputs
 ============
 
-The check was seen to fail on the following inputs.
+The check failed on each of the following inputs.
 
 .. list-table::
    :header-rows: 1
@@ -295,17 +298,22 @@ The check was seen to fail on the following inputs.
    * - ``make bad-bist-restart``
      - RTL in which the top's march counter is cleared by ``clear`` alone,
        not by the start, so every run after the first ends at once
-     - FAIL: the bench passed and ``BIST`` read pass in all 31 runs, but
-       the top's four macros were marched in 1 of 31 runs
+     - The bench passed and ``BIST`` read pass in all 31 runs, but the
+       top's four macros were marched in 1 of 31 runs.
+   * - ``make bad-bist-order``
+     - RTL in which the slices march elements 3 and 4 upwards
+     - The bench passed and ``BIST`` read pass in all 31 runs, but every
+       bank had 512 writes out of address order in each run.
    * - ``make bad-bist-write``
      - the top's netlist of section 2 with refill buffer B's ``we_in`` tied
        low
-     - FAIL: refill buffer B marched in 0 of 1 runs (no write, 40 to 41
-       reads a row); ``BIST`` read 0x80000002 and the bench failed on it
+     - Refill buffer B was marched in no run (no write, 40 to 41 reads a
+       row). ``BIST`` read 0x80000002 and the bench failed on it.
 
-The first is a fault that the bench and the ``BIST`` register cannot see,
-and the watch finds it from the pins. The second fails on all three
-counts, as the netlist form of a macro that BIST never writes.
+The first two are faults that the bench and the ``BIST`` register cannot
+see, and the watch finds them from the pins. The third fails on all three
+counts, as the netlist form of a macro that BIST never writes. No bad
+input has exercised the rule on the written value alone.
 
 5 Not checked
 =============
@@ -316,8 +324,8 @@ counts, as the netlist form of a macro that BIST never writes.
 * At the top's shorter macros a march read and a read of an aliased row
   look the same at the pins, so a missing march read there would be hidden
   by the aliased reads. The compare itself is left to ``BIST``.
-* The simulation is two-state, with every variable and memory starting at
-  0. It starts once, not from the random and all-ones starts of sign-off's
+* The simulation is two-state, with Verilator's default initial values.
+  It starts once, not from the random and all-ones starts of sign-off's
   gate simulation, and it has no delays.
 * The check runs in ``make own-sim-checks`` and ``make signoff`` only, not
-  in ``make ci``, because each netlist build takes about 9 minutes.
+  in ``make ci``, because each netlist build takes about 8 minutes.
