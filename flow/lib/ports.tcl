@@ -37,3 +37,107 @@ proc buffer_ports {patterns {excluded {}}} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------
+# Free sites
+# ----------------------------------------------------------------------
+# Boxes (dbu) of the cells that the placers do not move, for free_site
+proc collect_fixed_boxes {} {
+  set ::fixed_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+# Lower-left corner (um) of the free site nearest to x in the row nearest
+# to y, with the row's orientation
+proc free_site {master x y} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set best {}
+  set best_distance inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_distance [expr {abs([microns [$box yMin]] - $y)}]
+    if {$row_distance > 0.3 || [microns [$box xMax]] < $x - 30 || [microns [$box xMin]] > $x + 30} continue
+    set step [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set first [expr {round(($x * $scale - $origin) / double($step))}]
+    for {set offset 0} {$offset < 200} {incr offset} {
+      foreach index [list [expr {$first + $offset}] [expr {$first - $offset}]] {
+        set x0 [expr {$origin + $index * $step}]
+        set x1 [expr {$x0 + $width}]
+        if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
+        set free 1
+        foreach fixed $::fixed_boxes {
+          lassign $fixed fx0 fy0 fx1 fy1
+          if {$x0 - 2 * $step < $fx1 && $x1 + 2 * $step > $fx0 && [$box yMin] < $fy1 && [$box yMax] > $fy0} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set distance [expr {abs([microns $x0] - $x) + $row_distance}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list [microns $x0] [microns [$box yMin]] [$row getOrient]]
+        }
+        break
+      }
+      if {$best ne "" && [microns [expr {$offset * $step}]] > $best_distance} break
+    }
+  }
+  if {$best eq ""} { error "no free site for [$master getName] near $x $y" }
+  return $best
+}
+
+
+# ----------------------------------------------------------------------
+# Aligned port buffers
+# ----------------------------------------------------------------------
+# The buffer of each port of the patterns stands in the port's own row,
+# offset um inward from the die edge, and is FIRM, so that its wires run
+# straight across the channel. Spread by global placement, the 1,040
+# vertex port buffers of the 4.32 um outer channels stood up to 15 um
+# from their ports, and the route stage's global route overflowed there
+# (1,710 edges, make signoff of commit db26720). Returns the number
+# placed.
+proc align_port_buffers {patterns offset} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  collect_fixed_boxes
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set matched 1 }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} continue
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match portbuf* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set master [$buffer getMaster]
+    if {$x - [$die xMin] < [$die xMax] - $x} {
+      set target [expr {[microns $x] + $offset}]
+    } else {
+      set target [expr {[microns $x] - $offset - [microns [$master getWidth]]}]
+    }
+    set row_bottom [expr {[microns $y] - [microns [$master getHeight]] / 2}]
+    lassign [free_site $master $target $row_bottom] site_x site_y orient
+    $buffer setOrient $orient
+    $buffer setLocation [expr {round($site_x * $scale)}] [expr {round($site_y * $scale)}]
+    $buffer setPlacementStatus FIRM
+    set box [$buffer getBBox]
+    lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    incr count
+  }
+  return $count
+}

@@ -4,6 +4,7 @@
 
 source flow/lib/session.tcl
 source flow/lib/finish.tcl
+source flow/lib/ports.tcl
 source flow/sor_top/setup.tcl
 
 open_stage $build_dir/place.odb
@@ -142,49 +143,6 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-}
-
-# Lower-left corner (um) of the free site nearest to x in the row nearest
-# to y, with the row's orientation
-proc free_site {master x y} {
-  set block [ord::get_db_block]
-  set scale [$block getDbUnitsPerMicron]
-  set width [$master getWidth]
-  set best {}
-  set best_distance inf
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_distance [expr {abs([microns [$box yMin]] - $y)}]
-    if {$row_distance > 0.3 || [microns [$box xMax]] < $x - 30 || [microns [$box xMin]] > $x + 30} continue
-    set step [$row getSpacing]
-    set origin [lindex [$row getOrigin] 0]
-    set first [expr {round(($x * $scale - $origin) / double($step))}]
-    for {set offset 0} {$offset < 200} {incr offset} {
-      foreach index [list [expr {$first + $offset}] [expr {$first - $offset}]] {
-        set x0 [expr {$origin + $index * $step}]
-        set x1 [expr {$x0 + $width}]
-        if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
-        set free 1
-        foreach fixed $::fixed_boxes {
-          lassign $fixed fx0 fy0 fx1 fy1
-          if {$x0 - 2 * $step < $fx1 && $x1 + 2 * $step > $fx0 && [$box yMin] < $fy1 && [$box yMax] > $fy0} {
-            set free 0
-            break
-          }
-        }
-        if {!$free} continue
-        set distance [expr {abs([microns $x0] - $x) + $row_distance}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best [list [microns $x0] [microns [$box yMin]] [$row getOrient]]
-        }
-        break
-      }
-      if {$best ne "" && [microns [expr {$offset * $step}]] > $best_distance} break
-    }
-  }
-  if {$best eq ""} { error "clock: no free site for [$master getName] near $x $y" }
-  return $best
 }
 
 proc place_trunk_buffer {master_name name x y} {

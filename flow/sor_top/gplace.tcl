@@ -32,6 +32,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # synthesis buffers by name and leaves these.
 puts "gplace: [buffer_ports {*} {scan_*}] port buffers"
 
+# The vertex ports' buffers stand in their ports' rows, mid-channel.
+puts "gplace: [align_port_buffers {vin*} 1.5] vertex port buffers aligned with their ports"
+
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 stitch_scan_chains $scan_chains $first_stages
