@@ -54,7 +54,7 @@ proc collect_fixed_boxes {} {
 
 # Lower-left corner (um) of the free site nearest to x in the row nearest
 # to y, with the row's orientation
-proc free_site {master x y} {
+proc free_site {master x y {window 0.3}} {
   set block [ord::get_db_block]
   set scale [$block getDbUnitsPerMicron]
   set width [$master getWidth]
@@ -63,7 +63,7 @@ proc free_site {master x y} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     set row_distance [expr {abs([microns [$box yMin]] - $y)}]
-    if {$row_distance > 0.3 || [microns [$box xMax]] < $x - 30 || [microns [$box xMin]] > $x + 30} continue
+    if {$row_distance > $window || [microns [$box xMax]] < $x - 30 || [microns [$box xMin]] > $x + 30} continue
     set step [$row getSpacing]
     set origin [lindex [$row getOrigin] 0]
     set first [expr {round(($x * $scale - $origin) / double($step))}]
@@ -131,7 +131,15 @@ proc align_port_buffers {patterns offset} {
       set target [expr {[microns $x] - $offset - [microns [$master getWidth]]}]
     }
     set row_bottom [expr {[microns $y] - [microns [$master getHeight]] / 2}]
-    lassign [free_site $master $target $row_bottom] site_x site_y orient
+    # The outer channel's rows hold one buffer each between their taps, so
+    # a port whose own row is taken goes to the nearest free row.
+    set site {}
+    foreach window {0.3 1.0 3.0 10.0 30.0} {
+      if {![catch {free_site $master $target $row_bottom $window} site]} break
+      set site {}
+    }
+    if {$site eq ""} { error "no free site for the buffer of [$bterm getName]" }
+    lassign $site site_x site_y orient
     $buffer setOrient $orient
     $buffer setLocation [expr {round($site_x * $scale)}] [expr {round($site_y * $scale)}]
     $buffer setPlacementStatus FIRM
