@@ -633,3 +633,126 @@ and the drop map ``runs/top_ir_final.png`` come from this run's GDS and
 its sign-off ``ir`` result (``scripts/gds_png.py``,
 ``scripts/ir_png.py``); the slice's pictures stand, since its layout is
 the same.
+
+6 Sixth run, a fresh clone of commit db26720 in one go
+------------------------------------------------------
+
+A fresh clone of commit db26720 ran ``make signoff THREADS=8`` with an
+empty home folder (started 04:00 UTC). Three earlier starts of the same
+day were stopped by hand within 20 minutes, during the slice's first
+stages, each time for a change to the top's clock stage (commits 9d3fe08
+to db26720). The slice was built and signed off; the top's route stage
+stopped in its second global route, so that neither the top's sign-off
+nor the own checks ran. Step results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Step
+     - Result
+     - Note
+   * - build_slice
+     - passed (2,726 s)
+     - identical to trial r4: ECO on 45 nets, no router violation left
+   * - signoff_slice
+     - SIGNOFF PASS (1,034 s)
+     - 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+       faults, record
+   * - build_top
+     - failed (2,563 s)
+     - GRT-0116 in the route stage's second global route
+   * - signoff_top, timing_checks, simulation_checks
+     - not run
+     - the top's build failed
+
+This is the first ``SIGNOFF PASS`` of the slice. Its sign-off lines:
+
+::
+
+    setup/func/SS      pass 0.003159 ns, u_bank2.u_ram/rd_out[92] to bist_fail[2]$_SDFF_PP0_/D
+    hold/func/FF       pass 0.005731 ns, bist_address[2]$_SDFFE_PP0P_/QN to u_bank0.u_ram/addr_in[2]
+    port_skew/func/SS  pass 0.019688 ns (at most 0.04715); 0 of 994 port registers over
+    slew/func/TT       pass 32.317 ps (at most 60); 0 of 3264 pins over
+    slew/func/SS       pass 0 pins over; worst wire7048/A 0.3 ns (at most 0.32)
+    drop/VDD           pass 0.21524 % (at most 0.4), 1.36 mV at clkbuf_4_11__f_clk_zone_a_regs
+    drop/VSS           pass 0.22079 % (at most 0.4), 1.39 mV at clkbuf_0_clk_zone_east_regs
+    die_area_um2       pass 17289 (at most 17289)
+    SIGNOFF PASS sor_slice: 27 passed
+
+The slice's figures against the last run (section 5, commit eda152b):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - eda152b
+     - db26720
+   * - Setup WNS, func SS (ps)
+     - -25.1
+     - +3.2
+   * - Hold WNS, func FF (ps)
+     - -1.1
+     - +5.7
+   * - Mean clock latency, SS (ps)
+     - 387.0
+     - 248.9
+   * - Clock skew, SS (ps)
+     - 188.9
+     - 41.9
+   * - Port skew, SS (ps)
+     - 101.5
+     - 19.7
+   * - Clock-pin slew, TT (ps)
+     - 181.2
+     - 32.3
+   * - Pins over the slew limit, SS
+     - 206
+     - 0
+   * - Static drop, worst rail
+     - 0.39%
+     - 0.22%
+   * - Power, workload at SS (mW)
+     - 31.96
+     - 30.17
+   * - Synthesized cells
+     - 24,306
+     - 24,263
+   * - Wire (um)
+     - 408,210
+     - 348,361
+
+The top's route stage repaired 37 slew misses, setup from -43.6 ps to
++0.7 ps and hold from -69.7 ps to +10.0 ps (205 hold cells) on the first
+global route, which had no overflow. Its second global route, with the
+reserves for the detailed router, ended with 1,710 overflowed edges
+(GRT-0116):
+
+::
+
+    M2   590953  206772  34.99%   2 /  0 /    8
+    M3   768998  342734  44.57%   0 / 16 /  101
+    M5   673952  236142  35.04%   0 /  6 /   60
+    M6   547007  101264  18.51%  10 /  0 / 1119
+    M7   475965   78535  16.50%   0 /  4 /  420
+
+All 58 congested gcells of the report lie in the outer channels between
+the die's west and east edges and the slices (x 0 to 5 um and 400 to
+421 um), and the nets named there are the vertex ports and their
+buffers. The port buffers now cover the ports that meet only a slice pin
+(commit 2995d59), and in this run 1,040 vertex port buffers stood in the
+outer channels, whose rows are 1.19 um long between their taps. Global
+placement had spread them along the channel, most more than 2 um and on
+average 15.2 um from their own ports, so that each vertex net ran along
+the channel, where only the vertical layers have room. The fix (commits
+cb941c5 and 687a9d7) puts each vertex port's buffer FIRM in the nearest
+free row to its port before global placement, so that its wires cross
+the channel straight. Section 7 gives the result.
+
+The top's clock stage of this run moved three late port registers'
+clock leaves up a stage (two passes): the core reset synchronizer from
+553.4 to 500.2 ps against a mean of 513.5 ps, ``bist_pass`` from 537.2
+to 515.6 ps, ``bist_request`` from 538.8 to 519.2 ps and
+``bist_finished`` from 544.6 to 498.5 ps. The slice pins were matched
+within 1.2 ps, 21.5 to 22.7 ps ahead of their target of 295.5 ps.

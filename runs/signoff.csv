@@ -2,19 +2,19 @@ name,figure,value
 sor_slice,bench_cycles,17777
 sor_slice,bench_patch_drain_cycles,32
 sor_slice,bench_patch_gap_cycles,0
-sor_slice,cell_area_um2,4163.61
+sor_slice,cell_area_um2,3848.93
 sor_slice,core_area_um2,16709.8
 sor_slice,die_area_um2,17289
 sor_slice,excepted_endpoints,8
 sor_slice,exceptions,8
-sor_slice,hold_slack_ns,-0.001121
+sor_slice,hold_slack_ns,0.005731
 sor_slice,max_delays_ns,10.943
 sor_slice,period_ns,0.943
-sor_slice,power_mw,31.9572
-sor_slice,setup_slack_ns,-0.025114
-sor_slice,synth_cells,24306
-sor_slice,timed_endpoints,15090
-sor_slice,wire_length_um,408210
+sor_slice,power_mw,30.169
+sor_slice,setup_slack_ns,0.003159
+sor_slice,synth_cells,24263
+sor_slice,timed_endpoints,15620
+sor_slice,wire_length_um,348361
 sor_top,bench_cycles,17777
 sor_top,bench_patch_drain_cycles,32
 sor_top,bench_patch_gap_cycles,0

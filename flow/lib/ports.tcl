@@ -60,6 +60,18 @@ proc free_site {master x y {window 0.3}} {
   set width [$master getWidth]
   set best {}
   set best_distance inf
+
+  # Only the fixed cells near the search window can block a site.
+  set near {}
+  set low_x  [expr {($x - 31.0) * $scale}]
+  set high_x [expr {($x + 31.0) * $scale}]
+  set low_y  [expr {($y - $window - 2.0) * $scale}]
+  set high_y [expr {($y + $window + 2.0) * $scale}]
+  foreach fixed $::fixed_boxes {
+    lassign $fixed fx0 fy0 fx1 fy1
+    if {$fx1 > $low_x && $fx0 < $high_x && $fy1 > $low_y && $fy0 < $high_y} { lappend near $fixed }
+  }
+
   foreach row [$block getRows] {
     set box [$row getBBox]
     set row_distance [expr {abs([microns [$box yMin]] - $y)}]
@@ -73,7 +85,7 @@ proc free_site {master x y {window 0.3}} {
         set x1 [expr {$x0 + $width}]
         if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
         set free 1
-        foreach fixed $::fixed_boxes {
+        foreach fixed $near {
           lassign $fixed fx0 fy0 fx1 fy1
           if {$x0 - 2 * $step < $fx1 && $x1 + 2 * $step > $fx0 && [$box yMin] < $fy1 && [$box yMax] > $fy0} {
             set free 0
