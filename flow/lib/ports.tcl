@@ -111,14 +111,14 @@ proc free_site {master x y {window 0.3}} {
 # ----------------------------------------------------------------------
 # Aligned port buffers
 # ----------------------------------------------------------------------
-# The buffer of each port of the patterns stands in the port's own row,
-# offset um inward from the die edge, and is FIRM, so that its wires run
-# straight across the channel. Spread by global placement, the 1,040
+# The buffer of each port of the patterns becomes master_name and stands
+# in the port's own row, offset um inward from the die edge, and is FIRM,
+# so that its wires run straight across the channel. Spread by global placement, the 1,040
 # vertex port buffers of the 4.32 um outer channels stood up to 15 um
 # from their ports, and the route stage's global route overflowed there
 # (1,710 edges, make signoff of commit db26720). Returns the number
 # placed.
-proc align_port_buffers {patterns offset} {
+proc align_port_buffers {patterns offset master_name} {
   set block [ord::get_db_block]
   set scale [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -136,7 +136,8 @@ proc align_port_buffers {patterns offset} {
     }
     if {$buffer eq ""} continue
     lassign [$bterm getFirstPinLocation] found x y
-    set master [$buffer getMaster]
+    set master [[ord::get_db] findMaster $master_name]
+    $buffer swapMaster $master
     if {$x - [$die xMin] < [$die xMax] - $x} {
       set target [expr {[microns $x] + $offset}]
     } else {
