@@ -32,11 +32,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # synthesis buffers by name and leaves these.
 puts "gplace: [buffer_ports {*} {scan_*}] port buffers"
 
-# The vertex ports' buffers stand in their ports' rows, mid-channel. The
-# outer channel's rows hold 18 sites between their taps: two BUFx2 with
-# their clearance, but one BUFx4f, and one a row was too few for the 260
-# vertex ports at each slice's edge.
-puts "gplace: [align_port_buffers {vin*} 1.5 BUFx2_ASAP7_75t_SL] vertex port buffers aligned with their ports"
+# The vertex ports' buffers stand in their ports' rows. The outer
+# channel's rows hold 18 sites between their taps: two BUFx2 with their
+# clearance, but one BUFx4f, and one a row was too few for the 260 vertex
+# ports at each slice's edge. The first buffer of a row goes next to the
+# outer tap's clearance, 1.25 um in, so that the second fits beside it.
+puts "gplace: [align_port_buffers {vin*} 1.25 BUFx2_ASAP7_75t_SL] vertex port buffers aligned with their ports"
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
