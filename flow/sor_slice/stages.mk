@@ -102,7 +102,7 @@ slice-gds: build/sor_slice/final.gds
 SLICE_VIEWS = $(foreach corner,SS TT FF,build/sor_slice/views/sor_slice_$(corner).lib)
 
 build/sor_slice/views.inputs: build/sor_slice/final.odb build/sor_slice/final.spef $(FLOW_LIB) \
-  flow/sor_slice/setup.tcl flow/sor_slice/views.tcl constraints/sor_slice.func.sdc FORCE
+  flow/sor_slice/setup.tcl flow/sor_slice/views.tcl flow/lib/abstract.tcl constraints/sor_slice.func.sdc FORCE
 	$(fingerprint)
 
 $(SLICE_VIEWS) build/sor_slice/views/sor_slice.lef build/sor_slice/views/sor_slice_SS.latency &: build/sor_slice/views.inputs
@@ -120,7 +120,7 @@ slice-views: $(SLICE_VIEWS)
 SLICE_CLOCK_VIEWS = $(foreach corner,SS TT FF,build/sor_slice/views_clock/sor_slice_$(corner).lib)
 
 build/sor_slice/views_clock.inputs: build/sor_slice/clock.odb $(FLOW_LIB) \
-  flow/sor_slice/setup.tcl flow/sor_slice/views.tcl constraints/sor_slice.func.sdc FORCE
+  flow/sor_slice/setup.tcl flow/sor_slice/views.tcl flow/lib/abstract.tcl constraints/sor_slice.func.sdc FORCE
 	$(fingerprint)
 
 $(SLICE_CLOCK_VIEWS) build/sor_slice/views_clock/sor_slice.lef build/sor_slice/views_clock/sor_slice_SS.latency &: build/sor_slice/views_clock.inputs
