@@ -38,7 +38,13 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # ----------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without a driver on the clock ports, because
+# the view would carry that cell's delay in every arc.
+if {[info exists ::timing_view] && $::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------
