@@ -7,11 +7,16 @@ source flow/lib/platform.tcl
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
+# With SLICE_VIEW, the slices are timed on that timing view in place of
+# their netlist and extraction.
+set slice_view ""
+if {[info exists ::env(SLICE_VIEW)]} { set slice_view $::env(SLICE_VIEW) }
+
 # Extractions of the corner
 set top_spef   $::env(TOP_SPEF_DIR)/$corner.spef
-set slice_spef $::env(SLICE_SPEF_DIR)/$corner.spef
+set slice_spef [expr {$slice_view eq "" ? "$::env(SLICE_SPEF_DIR)/$corner.spef" : ""}]
 if {$::env(PARASITICS) ne "none"} {
-  foreach spef [list $top_spef $slice_spef] {
+  foreach spef [concat $top_spef $slice_spef] {
     if {![file readable $spef]} { error "$spef can't be read" }
   }
 }
@@ -44,7 +49,11 @@ foreach macro [concat $memories $macros] {
 # ----------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------
-read_verilog $::env(SLICE_NETLIST)
+if {$slice_view eq ""} {
+  read_verilog $::env(SLICE_NETLIST)
+} else {
+  read_liberty $slice_view
+}
 read_verilog $::env(TOP_NETLIST)
 link_design sor_top
 
@@ -63,10 +72,14 @@ if {$::env(PARASITICS) eq "none"} {
   puts "$label parasitics none"
 } else {
   read_spef $top_spef
-  foreach slice $slices {
-    read_spef -path [get_full_name $slice] $slice_spef
+  if {$slice_view eq ""} {
+    foreach slice $slices {
+      read_spef -path [get_full_name $slice] $slice_spef
+    }
+    puts "$label parasitics [file normalize $top_spef] [file normalize $slice_spef]"
+  } else {
+    puts "$label parasitics [file normalize $top_spef]"
   }
-  puts "$label parasitics [file normalize $top_spef] [file normalize $slice_spef]"
 
   # Tie cells have no wire in either extraction and are the only drivers
   # allowed without one.
