@@ -35,6 +35,8 @@ covers:
 -include flow/flow.mk
 -include checks/timing.mk
 -include checks/sim.mk
+-include flow/handoff.mk
+-include checks/views.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration and target checks
