@@ -148,6 +148,42 @@ Other targets:
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
 
+## Hand-off views
+
+`make handoff` writes the views of each level into `build/handoff/sor_slice/`
+and `build/handoff/sor_top/`, all from the level's final database
+(`build/LEVEL/final.odb`) and its final GDS, and ends with
+`make check-views`. The top's timing models and reports take the slices
+from the slice's hand-off models of the same mode and corner. Nothing
+under `build/handoff/` is committed.
+
+The following table lists the views of a level.
+
+| View | Files in `build/handoff/LEVEL/` | Written by |
+|---|---|---|
+| Layout | `LEVEL.gds` | a copy of `build/LEVEL/final.gds` |
+| Abstract | `LEVEL.lef` | `write_abstract_lef -bloat_occupied_layers`, supply pins included; the slice's M4 obstruction is cut back at its pin edges, as in the slice's flow views |
+| Netlist | `LEVEL.v`, `LEVEL.pg.v` | `write_verilog` without the cells that have no signal pin, `write_verilog -include_pwr_gnd` with them |
+| Parasitics | `spef/SS.spef`, `spef/TT.spef`, `spef/FF.spef` | the final stage's extraction; the kit has one rule set, so the three files are equal, as in sign-off |
+| Timing models | `liberty/LEVEL_MODE_CORNER.lib`, modes `func` and `shift`, corners SS, TT and FF | `write_timing_model`, one session a mode and corner, with no driving cell on the clock ports |
+| Constraints | `sdc/LEVEL.MODE.sdc` | `write_sdc` against the built tree, reference registers chosen at SS |
+| Timing reports | `reports/summary.rpt`, `reports/MODE_CORNER.setup.rpt`, `.hold.rpt` and `.clock.rpt` | one session a mode and corner, with the constraints as sign-off reads them |
+| Static drop | `ir/VDD.csv`, `ir/VSS.csv`, `ir/VDD.png`, `ir/VSS.png`, `ir/power.rpt` | `flow/LEVEL/ir.tcl` at the final stage (vectorless), `scripts/ir_png.py` |
+
+`make check-views` runs two checks, and `make check-views-bad-inputs`
+runs each on inputs that must fail it. `checks/view_timing.tcl` times the
+top on the slice's timing models and, flat, on the slice's netlist and
+extraction, and compares the worst setup and hold slack of the paths into,
+out of and through the slices at every mode and corner, with and without
+derates; its bounds are derived in the script. `checks/abstract_pins.py`
+requires every pin of each level's abstract to be covered by a pin shape
+on the same layer in the level's GDS that carries the pin's label.
+
+`make handoff` first makes any flow stage that is out of date. Databases
+made elsewhere are taken as they stand when their final files are named
+with `-o`, for example `-o build/sor_slice/final.odb`, and the same for
+`final.spef`, `final.def` and `final.gds` of both levels.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -158,7 +194,7 @@ committed files.
 | `tests/` | case generator, generated cases, planted faults |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library and per-block stages |
-| `checks/` | the project's own sign-off scripts: flat timing, clock tree, layout targets, scan shift, reset |
+| `checks/` | the project's own sign-off scripts: flat timing, clock tree, layout targets, scan shift, reset, hand-off views |
 | `scripts/` | CI, `make signoff`, covers and layout picture scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface specification, design review, budgets |
@@ -272,6 +308,18 @@ layout runs or by reading, and are not resolved yet.
   synchronizer's first stage by structure, since its RTL name does not
   survive synthesis. The SDCs set no clock-path transition limit, so clock
   slew is judged by sign-off's 60 ps at TT alone.
+* The slice's timing models fail the hand-off views check in shift mode
+  at TT and FF: the top reaches `u_slice3`'s scan pin with a 223.6 ps
+  edge at TT, which slows the slice's first hold cell by 70 ps, and the
+  model's scalar check arcs were written behind a 10 ps edge, so the top
+  on the models reads 57 ps more setup slack than flat (run
+  `handoff_views`, section 3). The models also carry no derate inside
+  the slice and an ideal clock edge at `clk`; at func FF the top on the
+  models meets hold into the slices (+6.3 ps) where flat timing misses
+  it (-5.2 ps).
+* The flow's slice views read the kit's clock gate views with their arc
+  condition and differ from the hand-off models, which read them as
+  sign-off does, by up to 16.7 ps at SS (run `handoff_views`, section 2).
 * The top's IR drop on VDD stood 0.01 points under its 2.0% share
   (1.99%, run `make_signoff`, section 5); the trial of the present flow
   read 1.12% (run `top_clock_trunk`, section 7). Both use typical-only
