@@ -33,11 +33,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "gplace: [buffer_ports {*} {scan_*}] port buffers"
 
 # The vertex ports' buffers stand in their ports' rows. The outer
-# channel's rows hold 18 sites between their taps: two BUFx2 with their
-# clearance, but one BUFx4f, and one a row was too few for the 260 vertex
-# ports at each slice's edge. The first buffer of a row goes next to the
-# outer tap's clearance, 1.25 um in, so that the second fits beside it.
-puts "gplace: [align_port_buffers {vin*} 1.25 BUFx2_ASAP7_75t_SL] vertex port buffers aligned with their ports"
+# channel's rows hold 18 sites between their taps: two cells of 6 sites
+# with their clearance, but one BUFx4f, and one a row was too few for the
+# 260 vertex ports at each slice's edge. The first buffer of a row goes
+# next to the outer tap's clearance, 1.25 um in, so that the second fits
+# beside it. The buffers are HB3xp67 delay cells: with BUFx2 on the short
+# straight wires, 268 vertex inputs missed hold at the slices by up to
+# 7.6 ps at FF, and the route stage's 2,138 hold cells found no site in
+# the full channel rows (DPL-0036). HB3xp67 took the worst of them to
+# +17.6 ps and its setup slack from 173 to 123 ps at the clock stage.
+puts "gplace: [align_port_buffers {vin*} 1.25 HB3xp67_ASAP7_75t_R] vertex port buffers aligned with their ports"
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
