@@ -746,9 +746,9 @@ outer channels, whose rows are 1.19 um long between their taps. Global
 placement had spread them along the channel, most more than 2 um and on
 average 15.2 um from their own ports, so that each vertex net ran along
 the channel, where only the vertical layers have room. The fix (commits
-cb941c5 and 687a9d7) puts each vertex port's buffer FIRM in the nearest
+cb941c5 to 9b6654d) puts each vertex port's buffer FIRM in the nearest
 free row to its port before global placement, so that its wires cross
-the channel straight. Section 7 gives the result.
+the channel straight. Section 7 gives the trials of that fix.
 
 The top's clock stage of this run moved three late port registers'
 clock leaves up a stage (two passes): the core reset synchronizer from
@@ -756,3 +756,65 @@ clock leaves up a stage (two passes): the core reset synchronizer from
 to 515.6 ps, ``bist_request`` from 538.8 to 519.2 ps and
 ``bist_finished`` from 544.6 to 498.5 ps. The slice pins were matched
 within 1.2 ps, 21.5 to 22.7 ps ahead of their target of 295.5 ps.
+
+7 The top on the sixth run's slice, with aligned vertex port buffers
+--------------------------------------------------------------------
+
+The top was built again in a worktree of its own on the slice of
+section 6 (its views, abstract and GDS copied, ``make top-gds
+SLICE_VIEW_DIR=... -o build/sor_slice/final.gds``), so that the slice
+was not rebuilt. This is a trial, not a ``make signoff`` from a fresh
+clone.
+
+The first placement of the vertex port buffers in their ports' rows
+stopped at ``vin1_data[72]``: the outer channel's rows are 22 sites
+long, with a tap at each end, and a BUFx4f in the middle of a row left
+no room for a second, while each slice edge carries 260 vertex ports
+within about 28 um. BUFx2 cells, the first of each row placed next to
+the outer tap's clearance, then fitted two to a row (commits 87fb4e0 and
+732b9e4). Global placement kept them FIRM, and a global route of that
+placed top with the route stage's reserves ended without overflow after
+2 extra iterations, against the 1,710 overflowed edges of section 6:
+
+::
+
+    M2   591593  125984  21.30%   0 / 0 / 0
+    M3   768998  281942  36.66%   0 / 0 / 0
+    M6   547007   73988  13.53%   0 / 0 / 0
+    M7   475965   53734  11.29%   0 / 0 / 0
+
+On the short straight wires the vertex inputs then missed hold at the
+slices' pins: 268 inputs, by up to 7.6 ps at FF with placement
+parasitics. The route stage inserted 2,138 hold cells, and five of them
+found no legal site in the full channel rows (DPL-0036 in the
+legalization after repair). With the port buffer of the worst input
+(``vin3_data[120]``) changed by hand at the clock stage, its hold and
+setup slack read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port buffer
+     - Hold, FF (ps)
+     - Setup, SS (ps)
+   * - BUFx2 (SLVT)
+     - -7.6
+     - (worst vertex input 96.5)
+   * - HB1xp67 (RVT)
+     - -0.1
+     - 173.2
+   * - HB2xp67 (RVT)
+     - +9.1
+     - 149.7
+   * - HB3xp67 (RVT)
+     - +17.6
+     - 123.4
+   * - HB4xp67 (RVT)
+     - +26.3
+     - 95.0
+
+HB3xp67 is the first above the route stage's hold margin of 10 ps, and
+it is six sites wide, so that two still fit in a row between the taps'
+clearances. Commit 9b6654d makes the vertex port buffers HB3xp67 cells,
+and the top was started again on it from synthesis at 07:00 UTC.

@@ -135,3 +135,8 @@ slice_clock_tree,sor_slice,eco_padding_trial,,,,,35,
 top_clock_trunk,sor_top,trial_route_global_repair,15.2,,10.0,,,
 top_clock_trunk,sor_top,trial_signoff_no_eco,-18.1,-426.3,-9.6,,0,
 top_clock_trunk,sor_top,trial_signoff_eco,-16.7,-98.5,-4.2,,1,
+make_signoff,sor_slice,signoff_fresh_db26720,3.2,0,5.7,,0,3848.9
+make_signoff,sor_top,clock_db26720,-19.2,-196.2,-49.2,,,6506.0
+make_signoff,sor_top,route_global_repair_db26720,0.7,0,10.0,0,,6970.8
+make_signoff,sor_top,route_guides_db26720,,,,1710,,
+make_signoff,sor_top,place_aligned_ports_trial_732b9e4,,,,0,,

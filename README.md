@@ -19,52 +19,49 @@ kept free of cells.
 
 ## Status
 
-The design is not signed off. The last `make signoff` from a fresh clone
-is still that of commit eda152b (run `make_signoff`, section 5), and its
-figures stand in the targets table below where no later run is named.
-Since then the flow of both levels has changed, and five changes after
-the RTL freeze (doc/plan.rst section 9.3) have come in; these have been
-through trial runs only, each level built in a worktree of its own and
-judged by `signoff run` into a folder of its own:
+The design is not signed off. The slice is: the last `make signoff` from
+a fresh clone, of commit db26720 (run `make_signoff`, section 6), built
+it and judged it `SIGNOFF PASS` at `sor_slice`, with 27 checks passed.
+Its setup slack is +3.2 ps at SS and its hold slack +5.7 ps at FF, its
+mean clock latency 248.9 ps with 41.9 ps of skew at SS, its port skew
+19.7 ps and its clock-pin slew 32.3 ps at TT, no pin is over the slew
+limit, and its worst static drop is 0.22%. Its final layout is
+identical to that of trial r4 (run `slice_clock_tree`, section 8).
 
-- Slice: a designed clock distribution (a trunk of SLVT buffers to one
-  tap per zone, clock gates cloned to the leaves, zone trees by the
-  builder), port buffers placed with the netlist, the kit's hold cells,
-  reserves on M2 and M3 only, repair to 40 ps of setup and 30% slew
-  margin on the global routes, and an ECO that routes among the finished
-  wires and re-routes the block where violations are left (run
-  `slice_clock_tree`, sections 8 and 9). Its trial r4 (commit 1591092)
-  passed every sign-off item except where a pending row's failure had
-  gone (slack, clocks, electrical, now removed from the list) and the
-  recorded figures of the last `make signoff`: 248.9 ps mean clock
-  latency and 41.9 ps skew at SS, 19.7 ps port skew, 32.3 ps clock-pin
-  slew at TT, setup +3.2 ps at SS, hold +5.7 ps at FF, no pin over the
-  slew limit, 0.22% static drop, 30.2 mW.
-- Top: a designed trunk from the southwest port to one branch point
-  (run `top_clock_trunk`), hold repair with the kit's hold cells on the
-  global routes, and an ECO that repairs slew, hold and setup. Its trial
-  on the slice views of r3 routed without violations and, without
-  its ECO, read setup -18.1 ps at SS on 60 endpoints, hold -9.6 ps at FF
-  on 34, 44 pins over the slew limit at SS, 58.3 ps port skew on one
-  register (`core_reset_n`) and 1.12% static drop; every other sign-off
-  item but the abstract check (the abstract changed between placement
-  and route in that trial) passed. Flat, with slice r3, it read 536.1 ps
-  insertion, 71.3 ps skew within a slice and 136.9 ps across the
-  hierarchy (set by the core reset synchronizer), func setup -18.5 ps
-  and hold -14.8 ps at FF (run `top_clock_trunk`, section 7). After its
-  ECO, whose whole-top re-route left one router violation, the top read
-  setup -16.7 ps at SS on 12 endpoints, hold -4.2 ps at FF on 6, 16 pins
-  over the slew limit and 47.3 ps port skew. Both top runs failed the
-  port buffer check on 358 ports that meet a slice pin directly; the
-  port buffers now cover them, untried beyond global placement.
-- On the trials' sign-off netlists (slice r4 with the top's trial),
-  `make own-sim-checks` passed: 49 chains, 21,342 flip-flops, the
-  longest 516, shifted in Verilator and Icarus, and the four-state reset
-  (run `top_clock_trunk`, section 7). On the same netlists the BIST check
-  counted March C- in every row of all 20 macros in each of the bench's
-  29 BIST runs, with `BIST` reading pass, and the planted stuck bit
-  turned `BIST` to fail on the 16 banks alone (run `bist_final`). The
-  final targets check has not been run on the top's trial.
+The top's build in that run stopped in the route stage: the second
+global route, with the reserves for the detailed router, overflowed on
+1,710 edges in the outer channels between the die edges and the slices,
+where global placement had spread the 1,040 vertex port buffers along
+the 1.19 um rows. The top's sign-off and the own checks did not run.
+Each vertex port's buffer now stands FIRM in the nearest free row to its
+port, two to a row, as an HB3xp67 delay cell so that the vertex inputs
+keep their hold at the slices' pins (commits cb941c5 to 9b6654d). On
+that placement the route stage's global route ended without overflow.
+The top has not been routed or signed off on it (run `make_signoff`,
+section 7).
+
+The top's latest routed figures are therefore still those of its trial
+on the flow of commit 1591092 with the slice views of trial r3 (run
+`top_clock_trunk`, section 7): without its ECO, setup -18.1 ps at SS on
+60 endpoints, hold -9.6 ps at FF on 34, 44 pins over the slew limit,
+58.3 ps port skew on `core_reset_n` and 1.12% static drop; after its
+ECO, setup -16.7 ps, hold -4.2 ps, 16 slew pins and 47.3 ps port skew.
+Flat, with slice r3, it read 536.1 ps insertion, 71.3 ps skew within a
+slice and 136.9 ps across the hierarchy. The clock stage now moves late
+port registers' leaves up the tree: in the run of section 6 the core
+reset synchronizer came from 553.4 to 500.2 ps against a mean of
+513.5 ps at the clock stage.
+
+On the trials' sign-off netlists (slice r4 with the top's trial),
+`make own-sim-checks` passed: 49 chains, 21,342 flip-flops, the longest
+516, shifted in Verilator and Icarus, and the four-state reset (run
+`top_clock_trunk`, section 7). On the same netlists the BIST check
+counted March C- in every row of all 20 macros in each of the bench's
+29 BIST runs, with `BIST` reading pass, and the planted stuck bit turned
+`BIST` to fail on the 16 banks alone (run `bist_final`). `make handoff`
+built every view of both levels from the trial databases, and its view
+check fails on one shift-mode scan input at TT and FF (run
+`handoff_views`).
 
 Every open item is listed in `signoff/pending`.
 
@@ -73,7 +70,7 @@ figure names the run or report that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice cells (planned) | 24,000 (limit 48,000) | 24,306 at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, run `make_signoff`, section 3 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
+| Slice cells (planned) | 24,000 (limit 48,000) | 24,263 at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, run `make_signoff`, section 6 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
 | Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,666 without buffers and ties (29,133 synthesized) | sign-off `size` and `synth_cells`, run `make_signoff`, section 5 |
 | 64-vertex patch drain | 32 cycles | 32 | bench run `test=workload`, `bench_patch_drain_cycles` |
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
@@ -83,26 +80,26 @@ figure names the run or report that made it.
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 19; slice 27 and 15 | sign-off mutants in CI, commit d3f73f1 |
 | Slice placed setup WNS at SS, 943 ps | -47 ps or better | -21.3 ps | run `make_signoff`, section 2 (placement stage) |
 | Top placed setup WNS at SS, 943 ps | -47 ps or better | -29.1 ps | run `top_ir_placed` |
-| Slice utilization | 54% (within 4 points), judged at placement | 55.4% placed; 57.2% routed, reported (59.1% at eda152b) | `checks/final_targets.tcl` on trial r4's placed and final databases, run `slice_clock_tree`, section 8 |
-| Slice area (outline goal) | at most 17,289.0 um2 | 17,289.0 um2 (166.32 x 103.95 um) | sign-off `die_area_um2`, trial r4 |
+| Slice utilization | 54% (within 4 points), judged at placement | 55.4% placed; 57.2% routed, reported (59.1% at eda152b) | `checks/final_targets.tcl` on trial r4's placed and final databases, run `slice_clock_tree`, section 8 (the same databases as `make signoff` of commit db26720) |
+| Slice area (outline goal) | at most 17,289.0 um2 | 17,289.0 um2 (166.32 x 103.95 um) | sign-off `die_area_um2`, `make signoff` of commit db26720, run `make_signoff`, section 6 |
 | Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
 | Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 5 |
 | Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 5 |
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
-| Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 41.9 ps skew (387.0 and 188.9 ps at eda152b) | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), trial r4, run `slice_clock_tree`, section 8 |
+| Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 41.9 ps skew (387.0 and 188.9 ps at eda152b) | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), `make signoff` of commit db26720, run `make_signoff`, section 6 |
 | Top clock tree | slice pins matched within 10 ps | pins within 1.2 ps of each other, 22.7 to 23.9 ps ahead of their target (118.9 to 197.0 ps after it at eda152b) | the top's clock stage in its trial, run `top_clock_trunk`, section 7 |
 | Insertion delay, flat | at most 595 ps | 536.1 ps (778.3 ps at eda152b) | `make check-clock-tree` on the trials' sign-off netlists and parasitics, run `top_clock_trunk`, section 7 |
 | Skew, flat | 100 ps, 80 ps in a slice | 136.9 ps, 71.3 ps (379.2 and 245.0 ps at eda152b) | `make check-clock-tree` on the trials' sign-off netlists and parasitics, run `top_clock_trunk`, section 7 |
 | Cells, all levels | about 110,000 | 114,894 | sign-off `all_levels_cells`, run `make_signoff`, section 5 |
-| Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF (-25.1 and -1.1 ps at eda152b) | sign-off slack, trial r4, run `slice_clock_tree`, section 8 |
+| Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commit db26720, run `make_signoff`, section 6 |
 | Top routed setup and hold | 0 ps | -18.1 ps at SS, -9.6 ps at FF without the ECO (-63.7 and -78.8 ps at eda152b) | sign-off slack, the top's trial, run `top_clock_trunk`, section 7 |
-| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, sections 3 to 5 |
+| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 6 |
 | Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 5 |
-| Slice static IR drop, routed | 0.4% of the 2.4% | 0.22% (1.39 mV; 0.39% at eda152b) | sign-off ir, trial r4, run `slice_clock_tree`, section 8 |
+| Slice static IR drop, routed | 0.4% of the 2.4% | 0.22% (1.39 mV; 0.39% at eda152b) | sign-off ir, `make signoff` of commit db26720, run `make_signoff`, section 6 |
 | Top static IR drop, routed | 2.0% of the 2.4% | 1.12% on VDD, 1.18% on VSS (1.99% and 1.91% at eda152b; estimates: typical-only SRAM views) | sign-off ir, the top's trial, run `top_clock_trunk`, section 7 |
-| Power at SS, workload | see the specification | slice 31.96 mW; top 166.4 mW with the four slices (estimates) | run `make_signoff`, section 5 (sign-off power) |
+| Power at SS, workload | see the specification | slice 30.17 mW (run `make_signoff`, section 6); top 166.4 mW with the four slices at eda152b (run `make_signoff`, section 5; estimates) | sign-off power |
 
-The figures come from the runs and reports named in the table. Rows that name a trial come from the trial runs of the present flow described under Status. The rows of run `make_signoff`, section 5, come from `make signoff` in a fresh clone of commit eda152b, in one go: both levels built to GDS, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The slice's figures are the same in sections 3 to 5 (identical final DEF). The rest are as landed in commit d73ec2a.
+The figures come from the runs and reports named in the table. Rows that name a trial come from the trial runs of the present flow described under Status. The rows of run `make_signoff`, section 6, come from `make signoff` in a fresh clone of commit db26720, in one go, whose slice was signed off and whose top stopped in its route stage. The rows of section 5 come from `make signoff` in a fresh clone of commit eda152b, in one go: both levels built to GDS, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The rest are as landed in commit d73ec2a.
 
 ![Placed top](runs/top_place.png)
 
