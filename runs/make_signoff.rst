@@ -818,3 +818,45 @@ HB3xp67 is the first above the route stage's hold margin of 10 ps, and
 it is six sites wide, so that two still fit in a row between the taps'
 clearances. Commit 9b6654d makes the vertex port buffers HB3xp67 cells,
 and the top was started again on it from synthesis at 07:00 UTC.
+
+On commit 9b6654d the stages read as follows (started 07:00 UTC, 8
+threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Result
+   * - Global placement
+     - 1,928 port buffers, 1,040 vertex port buffers FIRM in their rows
+   * - Placement
+     - setup -4.6 ps, hold -2.2 ps (placement parasitics)
+   * - Clock stage
+     - 33 late port registers moved up a stage in two passes (the core
+       reset synchronizer from 566.0 to 529.3 ps against a mean of
+       528.7 ps); spine 529.4 ps mean, 590.1 ps latest; slice pins
+       37.1 to 38.3 ps ahead of their target; setup -10.7 ps, hold
+       -43.3 ps
+   * - Route stage, first global route
+     - no overflow; setup -81.7 ps, hold -51.5 ps
+   * - Route stage, repair
+     - 56 slew buffers, 138 setup buffers and 728 resized cells, 10 hold
+       cells; setup -23.1 ps (39 endpoints left, worst
+       ``mem_req_data[111]``), hold +7.6 ps
+   * - Route stage, global route with reserves
+     - no overflow (24.6% of the derated resources)
+   * - Detailed route
+     - 21,248 violations after the first pass and 9,193 after the first
+       optimization iteration (16,616 and 4,449 in the trial of run
+       ``top_clock_trunk``, section 7), 7,221 of them in the spine's
+       south quarter (x 160 to 200 um, y 0 to 80 um)
+
+The move of late port registers now also takes internal registers that
+share a net with a port buffer (33 against 3 in section 6), and the
+spine's mean rose from 511.1 to 528.7 ps against the slices' pins,
+which now stand 37 ps ahead of their target. The setup left after the
+route stage's repair is the memory request class of run
+``top_setup_paths`` (section 3.3), whose registers clock on the memory
+port's gated clock ahead of the launching packers. The detailed route
+was still running when this record was written.
