@@ -435,25 +435,29 @@ report_clock_arrivals $reports/clock.arrivals.rpt
 # buffer that drives its leaf net (a split buffer, if one stands beside
 # it, with its loads) is fed from the net above that net's driver.
 
-# Flip-flops joined to a port directly or through one buffer
+# Flip-flops that a port reaches, or that drive a port, directly or
+# through one buffer. The loads of an output register's net are not port
+# registers: counted as such, they took internal registers such as
+# u_directory.stage3_done up the tree with the others, 33 in all, in a
+# trial of the stage.
 proc port_registers {} {
   set block [ord::get_db_block]
   set registers {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in {clk reg_clk}} continue
+    if {[$bterm getName] in {clk reg_clk} || [$bterm getNet] eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list [$bterm getNet]]
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} { lappend nets [$other getNet] }
-        }
-      }
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set far [$inst findITerm [expr {$input ? "Y" : "A"}]]
+      if {$far ne "NULL" && [$far getNet] ne "NULL"} { lappend nets [$far getNet] }
     }
     foreach net $nets {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+        if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
           dict set registers [$inst getName] $inst
         }
       }
