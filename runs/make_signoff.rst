@@ -852,10 +852,13 @@ threads):
        ``top_clock_trunk``, section 7), 7,221 of them in the spine's
        south quarter (x 160 to 200 um, y 0 to 80 um)
 
-The move of late port registers now also takes internal registers that
-share a net with a port buffer (33 against 3 in section 6), and the
-spine's mean rose from 511.1 to 528.7 ps against the slices' pins,
-which now stand 37 ps ahead of their target. The setup left after the
+The move of late port registers also took internal registers that read
+an output port register's net (33 against 3 in section 6). Commit
+46fe872 counts only the port's own registers, and a run of the clock
+stage alone on the same placement then moved 7, with the spine's mean
+unchanged (528.8 ps, latest 594.3 ps). The spine's mean is 17.6 ps
+later than in section 6 (511.1 ps), for a cause not yet found, and the
+slice pins stand 37 ps ahead of their target. The setup left after the
 route stage's repair is the memory request class of run
 ``top_setup_paths`` (section 3.3), whose registers clock on the memory
 port's gated clock ahead of the launching packers. The detailed route
