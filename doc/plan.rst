@@ -916,9 +916,18 @@ slices now stand on a 2.16 um step, which the rows (0.27 um) and the M4
 pitch (0.048 um) both divide: the channel is 10.53 um (39 rows) and the die
 is 222.75 um high.
 
-The spine memories are centered in the spine with their pins facing west,
-below a capture zone of 40 um for the output merge, and 6 um apart. The
-following table lists them from north to south.
+The spine memories are centered in the spine below a capture zone of
+40 um for the output merge, and 6 um apart. Their pins face west, except
+those of refill buffer B, which is mirrored so that they face east. Each
+refill buffer has 521 signal pins on M4, its read and write data on every
+track of two 12.3 um bands. With both buffers facing west, the column
+between the south-west slice and the buffers took 1,042 buffer pins beside
+the slice's 488 spine-side pins, the column east of them only the
+south-east slice's 488, and every detailed-route violation of the top runs
+on commits 13c25ee, 00a0869 and 2b30d49 stayed in the west column (run
+``make_signoff``, sections 9 and 10). The following table lists the
+memories from north to south as the floorplan stage of commit 25ff954
+placed them.
 
 .. list-table::
    :header-rows: 1
@@ -929,16 +938,16 @@ following table lists them from north to south.
      - y (um)
    * - Patch directory, fakeram7_256x32
      - 8.36 x 42.0
-     - 141.22 to 183.22
+     - 139.63 to 181.63
    * - Spill directory, fakeram7_128x64
      - 16.72 x 21.6
-     - 113.71 to 135.31
+     - 112.08 to 133.68
    * - Refill buffer A, fakeram7_64x256
      - 33.25 x 46.8
-     - 60.77 to 107.57
+     - 59.14 to 105.94
    * - Refill buffer B, fakeram7_64x256
      - 33.25 x 46.8
-     - 7.87 to 54.67
+     - 6.24 to 53.04 (mirrored)
 
 Each vertex port is placed on the west or east edge straight across the outer
 channel from the slice pin that it feeds. The ``cap_*`` pins lie on the north
