@@ -73,7 +73,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
 
-  route_eco $reports/eco.drc.rpt $route_adjustments
+  # The route among the finished wires gets 32 iterations. With the
+  # default 10 it stopped at 12 violations, still falling through the
+  # router's stubborn-tile passes (4,245, 311, 220, 120, 91, 91, 27, 25,
+  # 25, 15, 12), and the rip-up of the 630 nets within 2 um that followed
+  # went back to 3,828 and was at 91 after 16 more (trial T3, run
+  # make_signoff, section 10).
+  route_eco $reports/eco.drc.rpt $route_adjustments 32
   fill_rows
 }
 
