@@ -40,7 +40,7 @@ module sor_refill (
 
   output         idle,
 
-  input          bist_enable,
+  input  [1:0]   bist_enable,
   input  [1:0]   bist_write_enable,
   input  [5:0]   bist_address,
   input  [255:0] bist_write_data,
@@ -316,7 +316,7 @@ module sor_refill (
     .address           (ram_address_a),
     .write_data        (response_data),
     .read_data         (ram_read_a),
-    .bist_enable       (bist_enable),
+    .bist_enable       (bist_enable[0]),
     .bist_write_enable (bist_write_enable[0]),
     .bist_address      (bist_address),
     .bist_write_data   (bist_write_data)
@@ -329,7 +329,7 @@ module sor_refill (
     .address           (ram_address_b),
     .write_data        (response_data),
     .read_data         (ram_read_b),
-    .bist_enable       (bist_enable),
+    .bist_enable       (bist_enable[1]),
     .bist_write_enable (bist_write_enable[1]),
     .bist_address      (bist_address),
     .bist_write_data   (bist_write_data)

@@ -207,7 +207,7 @@ module sor_top (
   wire          bist_pass;
   wire [19:0]   bist_fail_bits;
   wire          bist_init;
-  wire          bist_enable;
+  wire [3:0]    bist_enable;
   wire [7:0]    bist_address;
   wire [3:0]    bist_write;
   wire          bist_value;
@@ -542,7 +542,7 @@ module sor_top (
     .walk_hit          (walk_hit),
     .any_valid         (any_valid),
     .pipeline_empty    (directory_empty),
-    .bist_enable       (bist_enable),
+    .bist_enable       (bist_enable[0]),
     .bist_write_enable (bist_write[0]),
     .bist_address      (bist_address),
     .bist_write_data   ({32{bist_value}}),
@@ -629,7 +629,7 @@ module sor_top (
     .drain_free        (drain_read_free),
     .drain_data        (refill_data),
     .idle              (refill_idle),
-    .bist_enable       (bist_enable),
+    .bist_enable       (bist_enable[3:2]),
     .bist_write_enable (bist_write[3:2]),
     .bist_address      (bist_address[5:0]),
     .bist_write_data   ({256{bist_value}}),
@@ -686,7 +686,7 @@ module sor_top (
     .lookup_data_valid (lookup_data_valid),
     .lookup_base       (lookup_base),
     .lookup_count      (lookup_count),
-    .bist_enable       (bist_enable),
+    .bist_enable       (bist_enable[1]),
     .bist_write_enable (bist_write[1]),
     .bist_address      (bist_address[6:0]),
     .bist_write_data   ({64{bist_value}}),

@@ -21,7 +21,8 @@ module sor_top_bist (
   output [19:0]  fail,
   output         reorder_init,
 
-  output         bist_enable,
+  // Patch directory, spill directory, refill A, refill B
+  output [3:0]   bist_enable,
   output [7:0]   bist_address,
   output [3:0]   bist_write,
   output         bist_value,
@@ -51,6 +52,7 @@ module sor_top_bist (
   reg          pass_reg;
   reg  [19:0]  fail_reg;
   reg  [3:0]   slice_seen_low;
+  reg  [3:0]   memory_march;
 
   reg  [2:0]   element;
   reg  [7:0]   address;
@@ -61,6 +63,8 @@ module sor_top_bist (
   reg  [3:0]   macro_fail;
 
   wire         march_run;
+  wire         march_enter;
+  wire         march_leave;
   wire         op_write;
   wire         descending;
   wire         last_address;
@@ -130,6 +134,22 @@ module sor_top_bist (
         end
       endcase
     end
+  end
+
+  // Each memory's BIST muxes take their select from a copy of the MARCH
+  // state of their own, so that no select net spans the spine. Keep stops
+  // synthesis from merging the copies with each other or with the state.
+  assign march_enter = (state == CHECK) & core_idle;
+  assign march_leave = (state == MARCH) & march_end & ~start_reg;
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (clear)
+      memory_march <= 4'd0;
+    else if (march_enter)
+      memory_march <= 4'hf;
+    else if (march_leave)
+      memory_march <= 4'd0;
   end
 
   // A slice still shows the done flag of an earlier run until the start
@@ -225,7 +245,7 @@ module sor_top_bist (
       macro_fail <= macro_fail | (check_valid & mismatch);
   end
 
-  assign bist_enable = march_run;
+  assign bist_enable = memory_march;
   assign bist_address = address;
   assign bist_write = {4{march_run & ~march_end & op_write}} & in_range;
   assign bist_value = write_value;
