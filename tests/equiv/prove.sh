@@ -5,7 +5,8 @@
 # Usage: tests/equiv/prove.sh [BASE]
 # Each changed module is proved against its version at BASE (default
 # 19f9ac6), from a start of zeros, on its outputs and its state, and its
-# own assertions are proved with them.
+# own assertions are proved with them. The top BIST is proved against
+# its version at 55aa911, whatever BASE is.
 # BREAK=1 drops the change's key line first, and every proof must fail.
 set -u
 cd "$(dirname "$0")/../.."
@@ -16,8 +17,8 @@ mkdir -p "$work"
 
 # Former module under a new name, current module as it stands or broken
 prepare() {
-    local file="$1" module="$2" key="$3" replacement="$4"
-    git show "$base:$file" | sed "s/^module $module /module ${module}_before /" > "$work/${module}_before.v"
+    local file="$1" module="$2" key="$3" replacement="$4" from="${5:-$base}"
+    git show "$from:$file" | sed "s/^module $module /module ${module}_before /" > "$work/${module}_before.v"
     if [ "${BREAK:-0}" = 1 ]; then
         grep -q -F "$key" "$file" || { echo "prove: $key not in $file"; exit 2; }
         sed "s/$(printf '%s' "$key" | sed 's/[][\.*^$/&]/\\&/g')/$replacement/" "$file" > "$work/$module.v"
@@ -29,7 +30,9 @@ prepare() {
 # Arguments: module, pair, shared submodule files, macro, then the pairs
 # to prove. A macro named as "MODULE NET" stays a cell without a model,
 # and the net that takes its read data is tied on both sides to the
-# pair's input of that name, so both read the same words.
+# pair's input of that name, so both read the same words. The variable
+# steps sets how many cycles the search for a counterexample runs
+# (default 4).
 prove() {
     local name="$1" top="$2" shared="$3" macro="$4"
     shift 4
@@ -47,7 +50,7 @@ prove() {
     local result=0
     yosys -p "read_verilog -sv $work/${name}_before.v $work/$name.v $shared tests/equiv/${top}.v;
               hierarchy -top $top; proc; async2sync; chformal -lower; flatten; $ties opt_clean;
-              sat $ignore -tempinduct -verify -set-init-zero -maxsteps 4 -prove-asserts $pairs" > "$work/$name.log" 2>&1 || result=1
+              sat $ignore -tempinduct -verify -set-init-zero -maxsteps ${steps:-4} -prove-asserts $pairs" > "$work/$name.log" 2>&1 || result=1
     if grep "No SAT model available" "$work/$name.log" | grep -v -q "(${macro%% *})"; then
         echo "prove: $name FAILED, a cell other than the macro has no model (log in $work/$name.log)"
         return 1
@@ -102,5 +105,21 @@ done
 prove sor_patch_dir patch_dir_pair rtl/top/sor_tag_decoder.v "sor_sram_256x32 port_read" "${state[@]}" \
     "u_before.entry_valid u_after.entry_valid" "u_before.entry_spilled u_after.entry_spilled" \
     "ports_before ports_after" || failed=1
+
+# A broken copy shows only in MARCH, which is 19 cycles from a start of
+# zeros, so the search runs to 24 cycles.
+prepare rtl/top/sor_top_bist.v sor_top_bist \
+    "memory_march <= 4'hf;" "memory_march <= 4'h7;" 55aa911
+state=()
+for register in state settle answer refused quiesce_reg start_reg init_reg done_reg pass_reg fail_reg \
+                slice_seen_low element address phase march_end check_valid check_value macro_fail; do
+    state+=("u_before.$register u_after.$register")
+done
+steps=24 prove sor_top_bist top_bist_pair "" "" "${state[@]}" \
+    "answer_before answer_after" "refused_before refused_after" "quiesce_before quiesce_after" \
+    "start_before start_after" "running_before running_after" "done_before done_after" \
+    "pass_before pass_after" "fail_before fail_after" "init_before init_after" \
+    "enable_before enable_after" "address_before address_after" "write_before write_after" \
+    "value_before value_after" || failed=1
 
 exit $failed
