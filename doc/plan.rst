@@ -1060,7 +1060,8 @@ Each slice returns one fail bit per bank on ``bist_fail``, and the top adds
 one bit for each of its four macros. The 20 bits are ``BIST[31:12]``, numbered
 as in the interface specification (section 9), beside running [0], done [1]
 and pass [2]. Every macro wrapper hands its pins to the controller while BIST
-runs.
+runs. At the top each macro's select comes from a flip-flop of its own in the
+controller, so that no select net crosses the spine (section 9.3).
 
 9 Verification and sign-off
 ===========================
@@ -1293,6 +1294,29 @@ Changes after the freeze:
   the done bits (623 ps). No change is planned for them before the next
   routed run. The directory's ports see the same values, by an induction
   proof of the old module against the new one.
+* The top's BIST keeps one copy of its MARCH state for each spine
+  memory, and ``bist_enable`` is a vector with one bit each for the patch
+  directory, the spill directory and refill buffers A and B
+  (``u_directory.bist_enable``, ``u_spill_directory.bist_enable``,
+  ``u_refill.u_refill_a.bist_enable`` and
+  ``u_refill.u_refill_b.bist_enable`` in the netlist). The copies are set
+  and cleared on the edges where the state register enters and leaves
+  MARCH, and ``clear`` resets them with the state register, so each
+  equals ``state == MARCH`` in every cycle. A keep attribute stops Yosys
+  from merging them, and the scan swap takes them as ordinary
+  flip-flops. The former decode drove about 700 mux selects, and since
+  both refill buffers saw the same select and data, synthesis had merged
+  their muxes into one per bit, whose output wire reached both buffers.
+  In trial T5 on commit 25ff954, extraction before its ECO, the worst
+  setup paths at SS ran from the state register through ``bist_enable``,
+  an inverter, an AND3x4 and six BUFx16f buffers into the refill
+  buffers' write data, -570.4 ps at
+  ``u_refill.u_refill_b.u_ram/wd_in[235]`` and -264.2 ps at
+  ``u_refill.u_refill_a.u_ram/wd_in[86]``. In the synthesized top the two
+  buffers now share none of their 256 write data nets, where they shared
+  all 256 before. The routed slack after the change has not been
+  measured. The BIST's ports see the same values, by an induction proof
+  of the old module against the new one.
 
 10 Size
 =======
@@ -1335,13 +1359,15 @@ one tie cell, the slice has 21,317 logic cells at 32.
 10.2 Top
 --------
 
-The top's own logic synthesizes to 27,518 standard cells with 8,298
-flip-flops (``make build/sor_top/synth.v`` on the current RTL), nearly twice
-the planned 14,000 cells. The same RTL without the assertion on the patch
-directory's carried bits gave 26,843 cells and the same flip-flops (run
-``top_setup_paths``, section 8.3). Synthesis removes the assertion, so the
-difference comes from ABC's mapping of the flattened top, which moves with
-any change of its input. The four slices and the four spine
+The top's own logic synthesizes to 28,480 standard cells with 8,302
+flip-flops (``make build/sor_top/synth.v`` on the current RTL), about twice
+the planned 14,000 cells. Before the BIST's copies of its MARCH state it gave
+27,518 cells and 8,298 flip-flops, and without the assertion on the patch
+directory's carried bits as well 26,843 cells and the same flip-flops (run
+``top_setup_paths``, section 8.3). The copies add four flip-flops and a
+second set of write data muxes for the refill buffers. Synthesis removes the
+assertion, so the rest of each difference comes from ABC's mapping of the
+flattened top, which moves with any change of its input. The four slices and the four spine
 macros are not counted. The estimate left out the wide data registers that the
 function needs. The drain receive registers are the top side of the registered
 drain links, the output queue holds the beats in flight when ``cap_ready``

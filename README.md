@@ -271,6 +271,13 @@ layout runs or by reading, and are not resolved yet.
   slice placed by `make ci` the copies stood beside the BIST controller,
   not by their banks (run `top_setup_paths`); trials r3 and r4 of run
   `slice_clock_tree`, section 8, met hold at the banks.
+* Each spine memory of the top now has its own copy of the top BIST's
+  `bist_enable`. Before, one decode of the BIST state drove all four
+  memories' selects, and in trial T5 on commit 25ff954 (extraction before
+  its ECO) it set the worst setup paths at SS, -570.4 ps into refill
+  buffer B's write data and -264.2 ps into refill buffer A's. The change
+  has not been through layout yet, and nothing in the flow places the
+  copies by their memories, as the slice's copies showed.
 * The patch directory's walker still reads the done bits through a
   256-way select, and `walk_want` reaches stage 3's stall and busy check.
   In the synthesized top it is the worst start to the done bits and the
