@@ -88,23 +88,17 @@ create_blockage -soft -region [list [expr {$east_x + $slice_width}] $core_margin
 # ----------------------------------------------------------------------
 # North to south under the capture zone: patch directory, spill directory,
 # refill buffers A and B. Each is centred in the spine with its pins
-# facing west, so that both slice columns keep their pin access, except
-# the southern refill buffer (below), whose pins face east.
+# facing west, so that both slice columns keep their pin access.
+#
+# The southern refill buffer is not mirrored to face east. Mirrored, global
+# placement still put every cell on its data pins west of it, and the
+# buffers share their write data and merge their read data, so 512 nets
+# crossed the spine through the 6 um gap between the buffers; the ECO's
+# route among the finished wires stalled there near 2,000 violations
+# (trial T5 and the make signoff of commit 55aa911, run make_signoff,
+# section 11).
 set spine_center [expr {$spine_left + $spine_width / 2}]
 set top_y [expr {$die_height - $core_margin - $capture_zone}]
-
-# Each refill buffer has 521 signal pins on M4 along its pin edge, its
-# read and write data on every track of two 12.3 um bands. With both
-# buffers facing west, the column between the south-west slice (whose 488
-# spine-side pins stand at y 22 to 73 um) and the buffers took 1,042
-# buffer pins as well, and the column east of them only the south-east
-# slice's 488. The detailed router's violations all stayed in the west
-# column beside the buffers' pins (211 in the make signoff of commit
-# 13c25ee, 16 and 30 in trials T2 and T3), and it took nets there up to
-# ten times their span round the crowd (run make_signoff, sections 9 and
-# 10). The southern buffer, the last one placed, is mirrored so that its
-# pins face east and each column takes one buffer.
-set south_refill [lindex [block_instances fakeram7_64x256] end]
 
 foreach master {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256} {
   foreach memory [block_instances $master] {
@@ -112,8 +106,7 @@ foreach master {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256} {
     set height [microns [[$memory getMaster] getHeight]]
     set x [on_grid [expr {$spine_center - $width / 2}] 0.054]
     set y [on_grid [expr {$top_y - $height}] 0.27]
-    set orientation [expr {$memory eq $south_refill ? "MY" : "R0"}]
-    place_macro -macro_name [$memory getName] -location [list $x $y] -orientation $orientation
+    place_macro -macro_name [$memory getName] -location [list $x $y] -orientation R0
     $memory setPlacementStatus FIRM
     set top_y [expr {$y - $macro_gap}]
   }
@@ -160,8 +153,7 @@ set west_window [list [expr {$spine_left + $window_margin}] \
 set east_window [list [expr {[microns [$memory_box xMax]] + $window_margin}] \
                       [expr {$spine_right - $window_margin}]]
 puts [format "floorplan: south port windows %.2f-%.2f and %.2f-%.2f um" {*}$west_window {*}$east_window]
-# The memory responses feed both refill buffers; the northern one's pins
-# face west.
+# The memory responses feed the refill buffers, whose pins face west.
 set_io_pin_constraint -pin_names [ports_matching {mem_rsp_* scan_* reg_clk rst_n reg_rst_n test_mode}] \
   -region bottom:[join $west_window -]
 set_io_pin_constraint -pin_names [ports_matching {mem_req_* cfg_*}] \
