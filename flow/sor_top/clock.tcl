@@ -335,7 +335,18 @@ create_ndr -name clock_trunk \
   -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
   -width   {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+
+# The branch net, which crosses the spine between the refill buffers,
+# keeps the default rule, as do the column stages below. With the rule,
+# the guides' global route spent all its 50 extra iterations on overflow
+# by the south-east slice's edge and then dropped the rule from
+# clk_branch and the east column stage itself, and the signal nets that
+# it had moved meanwhile took the top's estimate from +1.1 to -1,283.2 ps
+# setup and from +10.0 to -751.3 ps hold (trial T3). Without the rule on
+# those two nets from the start, it needed 3 extra iterations and read
+# -28.9 and -4.0 ps (run make_signoff, section 11).
 foreach net $trunk_nets {
+  if {[$net getName] eq "clk_branch"} continue
   $net setNonDefaultRule $trunk_rule
 }
 
@@ -581,7 +592,6 @@ if {$offset < -10.0} {
     set stage [place_trunk_buffer [lindex $candidates 0] clktrunk_column_stage_$side \
       [expr {[microns $column_x] - 1.0}] [microns $column_y]]
     set net [new_clock_net clknet_trunk_column_stage_$side]
-    $net setNonDefaultRule $trunk_rule
     [$stage findITerm A] connect $branch
     [$column findITerm A] disconnect
     [$column findITerm A] connect $net
