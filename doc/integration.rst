@@ -113,11 +113,8 @@ trial.
      - 40 from the north core edge
      -
 
-The four spine memories are centred in the spine below the capture zone,
-about 6 um apart, each with a 2 um halo. Their pins face west but for the
-southern refill buffer, which is mirrored so that its pins face east and
-each of the columns beside the buffers takes one buffer's 521 pins (since
-commit 25ff954; the trial in the table had both facing west). The
+The four spine memories are centred in the spine with their pins facing
+west, below the capture zone and about 6 um apart, each with a 2 um halo. The
 following table lists them from north to south as placed in the top trial.
 
 .. list-table::

@@ -916,18 +916,18 @@ slices now stand on a 2.16 um step, which the rows (0.27 um) and the M4
 pitch (0.048 um) both divide: the channel is 10.53 um (39 rows) and the die
 is 222.75 um high.
 
-The spine memories are centered in the spine below a capture zone of
-40 um for the output merge, and 6 um apart. Their pins face west, except
-those of refill buffer B, which is mirrored so that they face east. Each
+The spine memories are centered in the spine with their pins facing west,
+below a capture zone of 40 um for the output merge, and 6 um apart. Each
 refill buffer has 521 signal pins on M4, its read and write data on every
-track of two 12.3 um bands. With both buffers facing west, the column
-between the south-west slice and the buffers took 1,042 buffer pins beside
-the slice's 488 spine-side pins, the column east of them only the
-south-east slice's 488, and every detailed-route violation of the top runs
-on commits 13c25ee, 00a0869 and 2b30d49 stayed in the west column (run
-``make_signoff``, sections 9 and 10). The following table lists the
-memories from north to south as the floorplan stage of commit 25ff954
-placed them.
+track of two 12.3 um bands, so the column between the south-west slice and
+the buffers takes 1,042 buffer pins beside the slice's 488 spine-side
+pins. Refill buffer B was mirrored to face east in trial T5 (run
+``make_signoff``, section 11). Its detailed route then converged, but
+global placement kept every cell on B's data pins west of it, the two
+buffers share their write data and merge their read data, and the ECO's
+route stalled on the 512 nets that crossed the spine between the buffers,
+so B faces west again. The following table lists the memories from north
+to south as the floorplan stage places them.
 
 .. list-table::
    :header-rows: 1
@@ -947,7 +947,7 @@ placed them.
      - 59.14 to 105.94
    * - Refill buffer B, fakeram7_64x256
      - 33.25 x 46.8
-     - 6.24 to 53.04 (mirrored)
+     - 6.24 to 53.04
 
 Each vertex port is placed on the west or east edge straight across the outer
 channel from the slice pin that it feeds. The ``cap_*`` pins lie on the north
