@@ -1306,17 +1306,17 @@ Changes after the freeze:
   from merging them, and the scan swap takes them as ordinary
   flip-flops. The former decode drove about 700 mux selects, and since
   both refill buffers saw the same select and data, synthesis had merged
-  their muxes into one per bit, whose output wire reached both buffers.
-  In trial T5 on commit 25ff954, extraction before its ECO, the worst
-  setup paths at SS ran from the state register through ``bist_enable``,
-  an inverter, an AND3x4 and six BUFx16f buffers into the refill
-  buffers' write data, -570.4 ps at
+  their muxes into one per bit, whose output wire reached both buffers. In
+  trial T5 on commit 25ff954, extraction before its ECO (run
+  ``make_signoff``, section 11), the worst setup paths at SS ran from the
+  state register through ``bist_enable``, an inverter, an AND3x4 and six
+  BUFx16f buffers into the refill buffers' write data, -570.4 ps at
   ``u_refill.u_refill_b.u_ram/wd_in[235]`` and -264.2 ps at
   ``u_refill.u_refill_a.u_ram/wd_in[86]``. In the synthesized top the two
   buffers now share none of their 256 write data nets, where they shared
-  all 256 before. The routed slack after the change has not been
-  measured. The BIST's ports see the same values, by an induction proof
-  of the old module against the new one.
+  all 256 before. The routed slack after the change has not been measured.
+  The BIST's ports see the same values, by an induction proof of the old
+  module against the new one.
 
 10 Size
 =======

@@ -167,3 +167,17 @@ make_signoff,sor_top,trial_t3_route_global_2b30d49,-53.3,-14356.9,-17.9,,,
 make_signoff,sor_top,trial_t3_route_repair_2b30d49,1.1,0.0,10.0,0,,
 make_signoff,sor_top,trial_t3_detailed_route_2b30d49,,,,,30,
 make_signoff,sor_top,trial_t3_eco_extracted_2b30d49,-1060.2,,-527.5,,,
+make_signoff,sor_slice,signoff_fresh_55aa911,3.2,0,5.7,,0,3848.9
+ir_eco,sor_slice,eco_signoff_55aa911,4.3,0.0,2.6,,0,3848.9
+make_signoff,sor_top,trial_t5_route_repair_25ff954,6.4,0.0,10.0,0,,
+make_signoff,sor_top,trial_t5_route_guides_25ff954,-683.8,-2402.0,-15.3,0,,
+make_signoff,sor_top,trial_t5_detailed_route_25ff954,,,,,0,
+make_signoff,sor_top,trial_t5_eco_extracted_25ff954,-570.4,,-12.2,,,
+make_signoff,sor_top,route_guides_55aa911,-683.8,-2402.0,-15.3,0,,
+make_signoff,sor_top,detailed_route_55aa911,,,,,0,
+make_signoff,sor_top,eco_extracted_55aa911,-572.7,,-12.5,,,
+make_signoff,sor_top,eco_route_stopped_55aa911,,,,,1998,
+make_signoff,sor_top,trial_t3_eco32_final_2b30d49,-162.3,-162.3,-26.1,,0,
+make_signoff,sor_top,trial_t3_guides_rule_as_built,-1283.2,-21489.3,-751.3,0,,
+make_signoff,sor_top,trial_t3_guides_no_rule_branch_columns,-33.2,,-6.0,0,,
+make_signoff,sor_top,trial_t3_guides_no_rule_branch_east_stage,-28.9,,-4.0,0,,

@@ -274,7 +274,7 @@ layout runs or by reading, and are not resolved yet.
 * Each spine memory of the top now has its own copy of the top BIST's
   `bist_enable`. Before, one decode of the BIST state drove all four
   memories' selects, and in trial T5 on commit 25ff954 (extraction before
-  its ECO) it set the worst setup paths at SS, -570.4 ps into refill
+  its ECO, run `make_signoff`, section 11) it set the worst setup paths at SS, -570.4 ps into refill
   buffer B's write data and -264.2 ps into refill buffer A's. The change
   has not been through layout yet, and nothing in the flow places the
   copies by their memories, as the slice's copies showed.
