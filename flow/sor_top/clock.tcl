@@ -583,8 +583,11 @@ proc slice_offset {} {
 set offset [slice_offset]
 puts [format "clock: slice pins %+.1f ps from their target" $offset]
 if {$offset < -10.0} {
+  # The delay cells come last. On trial T6's placement, BUFx2_R left the
+  # pins 10.7 ps early and HB1xp67_L 1.7 ps (run make_signoff, section 11).
   set candidates {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
-                  BUFx4f_ASAP7_75t_L  BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_R  BUFx2_ASAP7_75t_R}
+                  BUFx4f_ASAP7_75t_L  BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_R  BUFx2_ASAP7_75t_R
+                  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
   set stages {}
   foreach side {west east} {
     set column [$block findInst clktrunk_column_$side]
