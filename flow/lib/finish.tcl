@@ -148,15 +148,6 @@ proc route_eco {report adjustments {iterations 10}} {
 proc route_keeping_access {args} {
   set block [ord::get_db_block]
   set margins {none 0.5 2.0 2.0}
-
-  # A stopped route leaves the wires that it had written. The nets that
-  # had none before it lose them again, or their shorts stay: after one
-  # stop the top's ECO kept 1,112 violations through 32 iterations (trial
-  # T6, run make_signoff, section 11).
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"} { lappend unrouted $net }
-  }
   for {set attempt 1} {1} {incr attempt} {
     set log ""
     if {![catch {tee -variable log [list detailed_route {*}$args]} message]} return
@@ -193,7 +184,6 @@ proc route_keeping_access {args} {
         }
       }
     }
-    foreach net $unrouted { dict set nets [$net getName] $net }
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
