@@ -181,3 +181,8 @@ make_signoff,sor_top,trial_t3_eco32_final_2b30d49,-162.3,-162.3,-26.1,,0,
 make_signoff,sor_top,trial_t3_guides_rule_as_built,-1283.2,-21489.3,-751.3,0,,
 make_signoff,sor_top,trial_t3_guides_no_rule_branch_columns,-33.2,,-6.0,0,,
 make_signoff,sor_top,trial_t3_guides_no_rule_branch_east_stage,-28.9,,-4.0,0,,
+make_signoff,sor_top,trial_t6_route_repair_c3ea59c,-13.9,-21.0,10.0,0,,
+make_signoff,sor_top,trial_t6_route_guides_c3ea59c,-15.0,-164.9,-5.4,0,,
+make_signoff,sor_top,trial_t6_detailed_route_c3ea59c,,,,,0,
+make_signoff,sor_top,trial_t6_signoff_no_eco_c3ea59c,-33.6,-2674.0,-20.7,,0,6654.5
+make_signoff,sor_slice,signoff_fresh_c3ea59c,3.2,0,5.7,,0,3848.9
