@@ -22,45 +22,53 @@ kept free of cells.
 The design is not signed off, and release 1.0 has not been made. The
 slice is signed off; the top is not.
 
-The last `make signoff` from a fresh clone, of commit 13c25ee (run
-`make_signoff`, section 9), built the slice and judged it `SIGNOFF PASS`
-at `sor_slice` with 27 checks passed, on a layout identical to that of
-commit db26720 (section 6): setup +3.2 ps at SS, hold +5.7 ps at FF, mean
-clock latency 248.9 ps with 41.9 ps of skew at SS, port skew 19.7 ps,
-clock-pin slew 32.3 ps at TT, no pin over the slew limit, and 0.22%
-worst static drop. The slice's IR hot-spot ECO then ran on that slice
-(after a fix of its map's file name, commit 4c33a41) and its database
-is `SIGNOFF PASS` at `sor_slice_eco` with 30 checks passed: 31 M5 straps
-with their via stacks and 40 moved clock buffers took the drop to 0.19%
-on both rails, with setup +4.3 ps and hold +2.6 ps (run `ir_eco`,
-section 7). The slice's hand-off views were written from the ECO's
-database, and its abstract matches its GDS at every pin (run
-`handoff_views`, section 7).
+The last `make signoff` runs from a fresh clone, of commits 55aa911
+and c3ea59c (run `make_signoff`, section 11), built the slice and judged
+it `SIGNOFF PASS` at `sor_slice` with 27 checks passed, on a layout
+identical to that of commit db26720 (section 6): setup +3.2 ps at SS,
+hold +5.7 ps at FF, mean clock latency 248.9 ps with 41.9 ps of skew at
+SS, port skew 19.7 ps, clock-pin slew 32.3 ps at TT, no pin over the
+slew limit, and 0.22% worst static drop. In both runs the slice's IR
+hot-spot ECO was built and judged `SIGNOFF PASS` at `sor_slice_eco` with
+28 checks passed: 31 M5 straps with their via stacks and 40 moved clock
+buffers take the drop to 0.19% on both rails, with setup +4.3 ps and
+hold +2.6 ps (run `ir_eco`, section 7). The slice's hand-off views were
+written from the ECO's database, and its abstract matches its GDS at
+every pin (run `handoff_views`, section 7).
 
-The top of that run reached its detailed route without global-route
-overflow and with the slice pins 1.7 to 2.6 ps ahead of their target, but the
-router left 211 violations beside the south refill buffer's pins, its
-extraction read setup -167.9 ps on wires that the router had taken far
-round that area, and the run was stopped in the top's ECO. The top's
-sign-off and the own checks did not run. The trials that followed
-(section 8) cleared the memory request setup class by placing
-`mem_req_ready`'s buffer at its port (commit 4e6f20b) and cut the hold
-buffers beside the memories by clocking each memory a stage ahead of
-its nearest leaf (commit 2b30d49). Those commits have been run in
-trials only. In those trials too the detailed router took some nets and
-a clock leaf far round the crowded south-west of the spine, which set
-the top's extracted timing (setup -1,060.2 ps and hold -527.5 ps in
-trial T3) and stalled the ECO's route (run `make_signoff`, section 10).
+Neither run gave a top database. The first mirrored the southern refill
+buffer, whose detailed route then converged, but its ECO stalled on the
+nets that crossed the spine between the two buffers; the mirror was
+taken back. The second was stopped in its ECO, whose route among the
+finished wires stopped on a pin without an access point (DRT-1231) and
+kept 1,112 violations through every later iteration of the same
+session. Two causes of the earlier tops' misses were found and fixed on
+the way. The guides' global route had spent its 50 extra iterations on
+overflow beside the south-east slice while the trunk rule stood on
+`clk_branch` and the column stage nets, and had taken signal nets and a
+clock leaf far round the spine (T3: -1,283.2 ps setup and -751.3 ps hold
+on its guides). Without the rule on those nets it needs 3 extra
+iterations, the guides keep the repair's timing (-15.0 and -5.4 ps in
+trial T6), and the detailed route converges in six passes with no net
+more than 100 um longer than its pin box. The ECO's route among the
+finished wires now has 32 iterations, and with them T3's ECO routed
+clean.
 
-The top's latest sign-off figures remain those of its trial on the flow
-of commit 1591092 with the slice views of trial r3 (run
-`top_clock_trunk`, section 7): after its ECO, setup -16.7 ps at SS,
-hold -4.2 ps at FF, 16 pins over the slew limit and 47.3 ps port skew;
-flat, 536.1 ps insertion, 71.3 ps skew within a slice and 136.9 ps
-across the hierarchy. On that trial's netlists, `make own-sim-checks`
-passed (scan shift of 49 chains, the four-state reset, and the BIST
-march at all 20 macros with the stuck bit failing; runs
-`top_clock_trunk`, section 7, and `bist_final`).
+The top's latest sign-off is trial T6's routed database without its ECO
+(commit c3ea59c, run `make_signoff`, section 11): `SIGNOFF FAIL`, with
+25 checks passed, routing and clocks failing only on pending rows that
+nothing fails under any more (removed since), and slack, electrical and
+levels open. Setup -33.6 ps at SS (logic depth in the patch directory's
+walker into `cmd_op`), hold -20.7 ps at FF, 63 pins over the slew limit
+at SS, port skew 44.1 ps, clock-pin slew 51.2 ps, no router or DRC
+violation, LVS clean, and 1.88% worst static drop against 2.0%. The ECO
+that would repair these is what stopped. The flat insertion and skew of
+the routed top come from `make own-timing-checks` on T6's sign-off
+netlists where listed in the table; the own simulation checks last ran
+on the trial of commit 1591092 (`make own-sim-checks`: scan shift of 49
+chains, the four-state reset, and the BIST march at all 20 macros with
+the stuck bit failing; runs `top_clock_trunk`, section 7, and
+`bist_final`).
 
 Every open item is listed in `signoff/pending`.
 
@@ -70,7 +78,7 @@ figure names the run or report that made it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Slice cells (planned) | 24,000 (limit 48,000) | 24,263 at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, run `make_signoff`, section 6 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
-| Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,666 without buffers and ties (29,133 synthesized) | sign-off `size` and `synth_cells`, run `make_signoff`, section 5 |
+| Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,203 without buffers and ties (28,472 synthesized) | sign-off `size` and `synth_cells`, trial T6, run `make_signoff`, section 11 |
 | 64-vertex patch drain | 32 cycles | 32 | bench run `test=workload`, `bench_patch_drain_cycles` |
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
 | Directory hit to first beat | 10 cycles | 8 | RTL assertion, doc/plan.rst section 2.3 |
@@ -86,19 +94,19 @@ figure names the run or report that made it.
 | Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 5 |
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
 | Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 41.9 ps skew (387.0 and 188.9 ps at eda152b) | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), `make signoff` of commit db26720, run `make_signoff`, section 6 |
-| Top clock tree | slice pins matched within 10 ps | pins within 0.9 ps of each other, 1.7 to 2.6 ps ahead of their target with the column stage (37.0 ps ahead without it; 118.9 to 197.0 ps after it at eda152b); not yet read on a routed top | the top's clock stage in `make signoff` of commit 13c25ee, run `make_signoff`, section 9 |
+| Top clock tree | slice pins matched within 10 ps | 10.7 ps early with the slowest buffer stage in trial T6 (45.5 ps without it), 1.7 ps early with the HB1xp67_L stage of commit 9507ee2 on the same placement (118.9 to 197.0 ps late at eda152b); placement parasitics, not yet read on a routed top | the top's clock stage, trial T6, run `make_signoff`, section 11 |
 | Insertion delay, flat | at most 595 ps | 536.1 ps (778.3 ps at eda152b) | `make check-clock-tree` on the trials' sign-off netlists and parasitics, run `top_clock_trunk`, section 7 |
 | Skew, flat | 100 ps, 80 ps in a slice | 136.9 ps, 71.3 ps (379.2 and 245.0 ps at eda152b) | `make check-clock-tree` on the trials' sign-off netlists and parasitics, run `top_clock_trunk`, section 7 |
-| Cells, all levels | about 110,000 | 114,894 | sign-off `all_levels_cells`, run `make_signoff`, section 5 |
-| Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commit 13c25ee, run `make_signoff`, section 9; `sor_slice_eco`, run `ir_eco`, section 7 |
-| Top routed setup and hold | 0 ps | -18.1 ps at SS, -9.6 ps at FF without the ECO (-63.7 and -78.8 ps at eda152b) | sign-off slack, the top's trial, run `top_clock_trunk`, section 7 |
+| Cells, all levels | about 110,000 | 114,431 | sign-off `all_levels_cells`, trial T6, run `make_signoff`, section 11 |
+| Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commits 55aa911 and c3ea59c, run `make_signoff`, section 11; `sor_slice_eco` in the same runs |
+| Top routed setup and hold | 0 ps | -33.6 ps at SS, -20.7 ps at FF without the ECO (-63.7 and -78.8 ps at eda152b) | sign-off slack, trial T6, run `make_signoff`, section 11 |
 | Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 6 |
-| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 5 |
+| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) without the ECO | sign-off drc, lvs and routing, trial T6, run `make_signoff`, section 11 |
 | Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.22% (1.39 mV), 0.19% after the IR ECO (1.23 mV); 0.39% at eda152b | sign-off ir, `make signoff` of commit 13c25ee, run `make_signoff`, section 9; `sor_slice_eco`, run `ir_eco`, section 7 |
-| Top static IR drop, routed | 2.0% of the 2.4% | 1.12% on VDD, 1.18% on VSS (1.99% and 1.91% at eda152b; estimates: typical-only SRAM views) | sign-off ir, the top's trial, run `top_clock_trunk`, section 7 |
-| Power at SS, workload | see the specification | slice 30.17 mW (run `make_signoff`, section 6); top 166.4 mW with the four slices at eda152b (run `make_signoff`, section 5; estimates) | sign-off power |
+| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.88% (11.84 mV) without the ECO (1.99% and 1.91% at eda152b; estimates: typical-only SRAM views); no top IR ECO yet | sign-off ir, trial T6, run `make_signoff`, section 11 |
+| Power at SS, workload | see the specification | slice 30.17 mW (run `make_signoff`, section 6); top 159.3 mW with the four slices in trial T6 (run `make_signoff`, section 11; estimates) | sign-off power |
 
-The figures come from the runs and reports named in the table. Rows that name a trial come from the trial runs of the present flow described under Status. The rows of run `make_signoff`, section 9, come from `make signoff` in a fresh clone of commit 13c25ee, in one go, whose slice was signed off and whose top was stopped in its ECO; the slice's IR ECO ran on that run's slice afterwards. The rows of run `make_signoff`, section 6, come from `make signoff` in a fresh clone of commit db26720, in one go, whose slice was signed off and whose top stopped in its route stage. The rows of section 5 come from `make signoff` in a fresh clone of commit eda152b, in one go: both levels built to GDS, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The rest are as landed in commit d73ec2a.
+The figures come from the runs and reports named in the table. Rows that name a trial come from the trial runs of the present flow described under Status. Trial T6 is the top of commit c3ea59c routed on the slice of the make signoff of commit 55aa911 and judged by sign-off without its ECO. The rows of run `make_signoff`, section 9, come from `make signoff` in a fresh clone of commit 13c25ee, in one go, whose slice was signed off and whose top was stopped in its ECO; the slice's IR ECO ran on that run's slice afterwards. The rows of run `make_signoff`, section 6, come from `make signoff` in a fresh clone of commit db26720, in one go, whose slice was signed off and whose top stopped in its route stage. The rows of section 5 come from `make signoff` in a fresh clone of commit eda152b, in one go: both levels built to GDS, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The rest are as landed in commit d73ec2a.
 
 ![Placed top](runs/top_place.png)
 
@@ -229,26 +237,28 @@ layout runs or by reading, and are not resolved yet.
   RTL), so each enable net feeds up to 16 copies and the gates' enables
   are the slice's worst setup endpoints.
 * The top's clock stage routes the clock on M6 and M7 with the trunk's
-  double-spacing rule, but the global router drops that rule on
-  `clk_branch` and on one column stage net to relieve the M7 column
-  beside the east slices (GRT-0273, run `make_signoff`, sections 8 and
-  9). The flat insertion on the routed top with this stage has not been
-  read; the clock stage of the make signoff of commit 13c25ee put the
-  latest spine register at 600.4 ps with placement parasitics, over the
-  595 ps limit.
-* The top's detailed route leaves violations where its cells crowd: the
-  south refill buffer's pin side (211 in the make signoff of commit
-  13c25ee) and, in trial T2, 16 at x 180-200 um, y 40-60 um. Wires of
-  the output unit's `receive_data` registers, placed in that area 70 um
-  from their logic, were routed round it: 57.4 fF and -167.9 ps in the
-  make signoff of commit 13c25ee, 116.2 fF and -1,893.5 ps in trial T2,
-  where the global routes had shown no such miss. In T2, 49 nets run
-  more than 100 um longer than their pin boxes (one 739.6 um for a
-  74 um box), and in T3 a clock leaf's wire was taken round as well
-  (hold -527.5 ps). The route stage's repair works on global routes
-  only, so these reach the ECO, whose route among the finished wires
-  then stalls at 240 to 350 violations (run `make_signoff`, sections 8
-  to 10).
+  double-spacing rule from the port to the branch point only.
+  `clk_branch` and the two column stage nets keep the default rule,
+  because with it the guides' global route ran all its extra iterations
+  on overflow beside the south-east slice, dropped the rule itself, and
+  left signal nets and a clock leaf detoured (run `make_signoff`,
+  section 11). The flat insertion on a routed top with this stage is
+  read by `make check-clock-tree` only on trial T6's top without its
+  ECO.
+* The top's ECO stops when its route among the finished wires meets a
+  pin without an access point (DRT-1231): the retry in the same session
+  begins with 1,112 violations that no later iteration or region rip-up
+  clears, so the router keeps them in its own state (trial T6, run
+  `make_signoff`, section 11). A site of padding around the ECO's cells
+  stopped at the same pin. A retry in a session of its own, from the
+  database saved before the route, has not been written.
+* Global placement does not follow a mirrored macro's pins: with refill
+  buffer B mirrored, every cell on its data pins was placed west of it
+  (trial T5). The memories therefore stand unmirrored.
+* The top's detailed route converges in six passes on guides without
+  detours (trial T6), but the spine's south-west column still holds the
+  south-west slice's 488 spine-side pins and both refill buffers' 1,042
+  pins, and the ECO's new cells land there.
 * The top's clock stage repairs hold up to its cap of a tenth of the
   cells; with the memories on their nearest leaves the cap was reached
   with up to -58.1 ps left. Clocked a stage ahead, the memories left the
