@@ -62,9 +62,10 @@ levels open. Setup -33.6 ps at SS (logic depth in the patch directory's
 walker into `cmd_op`), hold -20.7 ps at FF, 63 pins over the slew limit
 at SS, port skew 44.1 ps, clock-pin slew 51.2 ps, no router or DRC
 violation, LVS clean, and 1.88% worst static drop against 2.0%. The ECO
-that would repair these is what stopped. The flat insertion and skew of
-the routed top come from `make own-timing-checks` on T6's sign-off
-netlists where listed in the table; the own simulation checks last ran
+that would repair these is what stopped. On T6's sign-off netlists the flat
+insertion is 562.7 ps against 595 and the skew 69.3 ps within a slice
+against 80, but 153.1 ps across the hierarchy against 100, inside the
+spine (`make check-clock-tree`). The own simulation checks last ran
 on the trial of commit 1591092 (`make own-sim-checks`: scan shift of 49
 chains, the four-state reset, and the BIST march at all 20 macros with
 the stuck bit failing; runs `top_clock_trunk`, section 7, and
@@ -95,8 +96,8 @@ figure names the run or report that made it.
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
 | Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 41.9 ps skew (387.0 and 188.9 ps at eda152b) | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), `make signoff` of commit db26720, run `make_signoff`, section 6 |
 | Top clock tree | slice pins matched within 10 ps | 10.7 ps early with the slowest buffer stage in trial T6 (45.5 ps without it), 1.7 ps early with the HB1xp67_L stage of commit 9507ee2 on the same placement (118.9 to 197.0 ps late at eda152b); placement parasitics, not yet read on a routed top | the top's clock stage, trial T6, run `make_signoff`, section 11 |
-| Insertion delay, flat | at most 595 ps | 536.1 ps (778.3 ps at eda152b) | `make check-clock-tree` on the trials' sign-off netlists and parasitics, run `top_clock_trunk`, section 7 |
-| Skew, flat | 100 ps, 80 ps in a slice | 136.9 ps, 71.3 ps (379.2 and 245.0 ps at eda152b) | `make check-clock-tree` on the trials' sign-off netlists and parasitics, run `top_clock_trunk`, section 7 |
+| Insertion delay, flat | at most 595 ps | 562.7 ps without the top's ECO (778.3 ps at eda152b) | `make check-clock-tree` on trial T6's sign-off netlists and parasitics, run `make_signoff`, section 11 |
+| Skew, flat | 100 ps, 80 ps in a slice | 153.1 ps across the hierarchy (inside the spine), 69.3 ps in a slice (379.2 and 245.0 ps at eda152b) | `make check-clock-tree` on trial T6's sign-off netlists and parasitics, run `make_signoff`, section 11 |
 | Cells, all levels | about 110,000 | 114,431 | sign-off `all_levels_cells`, trial T6, run `make_signoff`, section 11 |
 | Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commits 55aa911 and c3ea59c, run `make_signoff`, section 11; `sor_slice_eco` in the same runs |
 | Top routed setup and hold | 0 ps | -33.6 ps at SS, -20.7 ps at FF without the ECO (-63.7 and -78.8 ps at eda152b) | sign-off slack, trial T6, run `make_signoff`, section 11 |
