@@ -315,12 +315,33 @@ see, and the watch finds them from the pins. The third fails on all three
 counts, as the netlist form of a macro that BIST never writes. No bad
 input has exercised the rule on the written value alone.
 
-5 Not checked
+5 Run on trial T6
+=================
+
+``make check-bist-final`` ran again on the sign-off netlists of trial T6
+(commit c3ea59c, with each spine memory's own copy of the BIST enable,
+run ``make_signoff``, section 11): the top routed without its ECO and
+the slice of the make signoff of commit 55aa911. Both runs passed. On
+the netlists every one of the 20 macros was marched in 29 of 29 runs
+and the register read ``00000006``. With the planted stuck bit the bench
+read ``0ffff002`` (the 16 banks' fail bits), as expected, and every
+macro was still marched:
+
+::
+
+    macro refill buffer A  bit 30  rows 64   marched in 29 of 29 runs  writes 5-5  reads 5-5  pin reads 35-37  repeated writes 1  fail bit set in 0  PASS
+    expected BIST register    00000006
+    PASS
+    bench                     BENCH FAIL BIST register reads 0ffff002 after the run, expected done and pass (test bist, seed 10, cycle 2752, 2595.427 ns)
+    expected BIST register    0ffff002
+    PASS
+
+6 Not checked
 =============
 
-* The top's netlist is its routed trial without the ECO. Neither the
-  ECO'd top nor the netlists of a present ``make signoff`` have been
-  through the check.
+* The top's netlists are routed trials without their ECO (the trial of
+  section 2 and trial T6). Neither an ECO'd top nor the netlists of a
+  present ``make signoff`` have been through the check.
 * At the top's shorter macros a march read and a read of an aliased row
   look the same at the pins, so a missing march read there would be hidden
   by the aliased reads. The compare itself is left to ``BIST``.

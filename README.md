@@ -65,11 +65,13 @@ violation, LVS clean, and 1.88% worst static drop against 2.0%. The ECO
 that would repair these is what stopped. On T6's sign-off netlists the flat
 insertion is 562.7 ps against 595 and the skew 69.3 ps within a slice
 against 80, but 153.1 ps across the hierarchy against 100, inside the
-spine (`make check-clock-tree`). The own simulation checks last ran
-on the trial of commit 1591092 (`make own-sim-checks`: scan shift of 49
-chains, the four-state reset, and the BIST march at all 20 macros with
-the stuck bit failing; runs `top_clock_trunk`, section 7, and
-`bist_final`).
+spine (`make check-clock-tree`), and the flat setup is -36.8 ps at SS
+and hold -20.7 ps at FF (`make check-flat-timing`). On the same
+netlists, `make check-bist-final` passed: all 20 macros marched in each
+of 29 runs and the register reading pass, and with the planted stuck
+bit the 16 banks' fail bits set (run `bist_final`, section 5). The scan
+shift and four-state reset checks last ran on the trial of commit
+1591092 (`make own-sim-checks`, run `top_clock_trunk`, section 7).
 
 Every open item is listed in `signoff/pending`.
 
