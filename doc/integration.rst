@@ -33,9 +33,10 @@ all levels (run ``make_signoff``, section 5).
 1.2 Sources of the figures
 --------------------------
 
-The design is not signed off. The last ``make signoff`` from a fresh clone,
-of commit 13c25ee, signed off the slice and was stopped in the top's ECO
-(run ``make_signoff``, section 9). Its slice has the layout of slice
+The design is not signed off. The last two ``make signoff`` runs from a
+fresh clone, of commits 55aa911 and c3ea59c, signed off the slice and its
+IR ECO and were stopped in the top's ECO (run ``make_signoff``, section
+11). Its slice has the layout of slice
 trial r4, and the slice's IR ECO on it is signed off as well (run
 ``ir_eco``, section 7). The last top judged by sign-off is a trial. Three
 sources give most figures below:
@@ -50,6 +51,10 @@ sources give most figures below:
   ``top_clock_trunk``, section 7). The top's present clock stage has run
   in the make signoff of commit 13c25ee and in trials T2 and T3 (run
   ``make_signoff``, sections 8 to 10), none of which reached sign-off.
+* Trial T6 is the top of commit c3ea59c routed on the slice of the make
+  signoff of commit 55aa911 and judged by sign-off and the own checks
+  without its ECO, which did not finish (run ``make_signoff``, section
+  11). Where a row names T6, it replaces the top trial's figure.
 
 Every figure names its run, and a figure from a trial will change with the
 next clean ``make signoff``.
@@ -595,15 +600,15 @@ them comes from a clean ``make signoff``.
      - Run
    * - Flat insertion, ``clk`` port to latest flip-flop
      - 595 ps
-     - 536.1 ps
-     - top trial with slice r3, ``make check-clock-tree`` (``top_clock_trunk``, section 7)
+     - 562.7 ps
+     - trial T6, ``make check-clock-tree`` (``make_signoff``, section 11)
    * - Flat skew within a slice
      - 80 ps
-     - 71.3 ps
+     - 69.3 ps
      - as above
    * - Flat skew across the hierarchy
      - 100 ps
-     - 136.9 ps (fails)
+     - 153.1 ps (fails), inside the spine
      - as above
    * - Slice tree, mean latency
      - 250 ps
@@ -619,8 +624,8 @@ them comes from a clean ``make signoff``.
      - as above
    * - Slice pins against their target
      - within 10 ps
-     - matched within 0.9 ps, 1.7 to 2.6 ps ahead with the column stage
-     - clock stage of the make signoff of commit 13c25ee (``make_signoff``, section 9)
+     - 1.7 ps ahead with the HB1xp67_L column stage (10.7 ps with BUFx2_R in T6 itself)
+     - clock stage on trial T6's placement, commit 9507ee2 (``make_signoff``, section 11)
    * - Spine registers, min, mean and max
      -
      - 483.5, 515.5 and 560.9 ps
@@ -631,8 +636,8 @@ them comes from a clean ``make signoff``.
      - as above, the stage's arrival report
    * - Port skew of the top
      - 47.15 ps
-     - 58.3 ps, 47.3 ps after the ECO (fails)
-     - top trial, sign-off (``top_clock_trunk``, section 7)
+     - 44.1 ps (``core_reset_n``), clock-pin slew 51.2 ps at TT
+     - trial T6 without its ECO, sign-off (``make_signoff``, section 11)
 
 The clock-stage figures use placement parasitics. The skew across the
 hierarchy and the top's port skew are both set by the core reset
@@ -768,10 +773,10 @@ fakeram views, which have a typical corner only, and on fixed macro powers
      - 0.36% (ECO goal)
      - 0.19% (1.20 mV on VDD, 1.23 mV on VSS)
      - ``sor_slice_eco``, sign-off ir (``ir_eco``, section 7)
-   * - Top static drop, VDD and VSS
-     - 2.0%
-     - 1.12% and 1.18%
-     - top trial without its ECO, sign-off ir (``top_clock_trunk``, section 7)
+   * - Top static drop, worst rail
+     - 2.0% (ECO goal 1.80%)
+     - 1.88% (11.84 mV)
+     - trial T6 without its ECO, sign-off ir (``make_signoff``, section 11)
    * - Slice power
      -
      - 30.2 mW
@@ -967,15 +972,13 @@ The following points are open.
   trials. The slice of the present flow has not been through a clean
   ``make signoff``. Trial r4 failed only on pending items whose failures
   had gone and on the recorded figures of the last run.
-* The top trial misses setup by 16.7 ps at SS on 12 endpoints and hold by
-  4.2 ps at FF on 6 after its ECO, and 16 pins exceed the slew limit. The
-  ECO's whole-top re-route left one router violation (run
-  ``top_clock_trunk``, section 7).
-* The skew across the hierarchy (136.9 ps against 100 ps) and the top's
-  port skew (47.3 ps against 47.15 ps) are set by the core reset
-  synchronizer, which is clocked about 60 ps after the spine's mean. The
-  clock stage now feeds such a late port register from higher in the
-  tree, which has not been routed.
+* Trial T6 without its ECO misses setup by 33.6 ps at SS on 256
+  endpoints and hold by 20.7 ps at FF, and 63 pins exceed the slew limit
+  at SS. Its route and DRC are clean. The ECO that repairs these stopped
+  on a pin without an access point (run ``make_signoff``, section 11).
+* The skew across the hierarchy is 153.1 ps against 100 ps in trial T6,
+  between a late spine register (``drain_slot[0]``) and an early memory
+  request register. The port skew is met (44.1 ps).
 * Flat timing of the trial misses func setup by 18.5 ps at SS (in the
   slice, at a leaf clock gate's enable) and hold by 14.8 ps at FF (run
   ``top_clock_trunk``, section 7).
