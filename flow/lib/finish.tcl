@@ -145,9 +145,35 @@ proc route_eco {report adjustments {iterations 10}} {
 # without violations after 4 iterations); on the top, with the 193 nets
 # within 2 um unrouted, the router went past its first iteration (run
 # top_route, section 20).
+#
+# On the top a retry in the same session is not possible: after one stop
+# its ECO's second attempt began with 1,112 violations that no iteration
+# and no region rip-up cleared, so the router keeps them in its own state
+# (trial T6, run make_signoff, section 11). Where ECO_ACCESS_FILE is set,
+# the pins are written to that file and the stage stops, and the next
+# session takes them in ECO_ACCESS_PINS: their cells' nets lose their
+# wires before its first attempt.
 proc route_keeping_access {args} {
   set block [ord::get_db_block]
   set margins {none 0.5 2.0 2.0}
+
+  if {[info exists ::env(ECO_ACCESS_PINS)] && [string trim $::env(ECO_ACCESS_PINS)] ne ""} {
+    set names [split [string trim $::env(ECO_ACCESS_PINS)]]
+    set nets {}
+    foreach name $names {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} { error "detailed route: ECO_ACCESS_PINS names an unknown pin $name" }
+      foreach cell_iterm [[$iterm getInst] getITerms] {
+        set net [$cell_iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [dict size $nets] nets of the cells of [llength $names] pins that stopped an earlier session lose their wires"
+  }
+
   for {set attempt 1} {1} {incr attempt} {
     set log ""
     if {![catch {tee -variable log [list detailed_route {*}$args]} message]} return
@@ -156,6 +182,12 @@ proc route_keeping_access {args} {
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![llength $pins]} { error "detailed route: DRT-1231 without a pin name in its log" }
+    if {[info exists ::env(ECO_ACCESS_FILE)]} {
+      set handle [open $::env(ECO_ACCESS_FILE) a]
+      foreach {- name} $pins { puts $handle $name }
+      close $handle
+      error "detailed route: [expr {[llength $pins] / 2}] pins without access, written to $::env(ECO_ACCESS_FILE) for a fresh session"
+    }
     set margin [lindex $margins [expr {$attempt - 1}]]
     set nets {}
     foreach {- name} $pins {

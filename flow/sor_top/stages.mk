@@ -81,12 +81,13 @@ top-route: build/sor_top/route.odb
 # final database, DEF and parasitics
 build/sor_top/final.inputs: build/sor_top/route.odb $(TOP_SLICE_VIEWS) $(FLOW_LIB) flow/lib/route.tcl \
   flow/lib/finish.tcl flow/sor_top/setup.tcl flow/sor_top/extract.tcl flow/sor_top/eco.tcl \
-  constraints/sor_top.func.sdc FORCE
+  scripts/eco_sessions.sh constraints/sor_top.func.sdc FORCE
 	$(fingerprint)
 
 build/sor_top/final.odb build/sor_top/final.def build/sor_top/final.spef &: build/sor_top/final.inputs
 	$(call run_stage,sor_top,extract,STAGE=route $(OPENROAD_RUN) flow/sor_top/extract.tcl)
-	$(call run_stage,sor_top,eco,$(OPENROAD_RUN) flow/sor_top/eco.tcl)
+	$(call run_stage,sor_top,eco,scripts/eco_sessions.sh build/sor_top/reports/eco.access_pins \
+	  $(OPENROAD_RUN) flow/sor_top/eco.tcl)
 
 top-final: build/sor_top/final.odb
 
