@@ -61,8 +61,13 @@ nothing fails under any more (removed since), and slack, electrical and
 levels open. Setup -33.6 ps at SS (logic depth in the patch directory's
 walker into `cmd_op`), hold -20.7 ps at FF, 63 pins over the slew limit
 at SS, port skew 44.1 ps, clock-pin slew 51.2 ps, no router or DRC
-violation, LVS clean, and 1.88% worst static drop against 2.0%. The ECO
-that would repair these is what stopped. On T6's sign-off netlists the flat
+violation, LVS clean, and 1.88% worst static drop against 2.0%. Run
+again in a session of its own, with the stopping pin's cell freed first,
+the ECO routed clean and read -16.0 ps setup and -7.0 ps hold on its own
+extraction, and a second pass -2.5 ps and +3.1 ps (trial T6e). The flow
+now does both: a stop on a pin without access starts the stage again in
+a new session (commit 24ae64f), and the ECO runs two passes (commit
+648bb51). No sign-off run has judged an ECO'd top yet. On T6's sign-off netlists the flat
 insertion is 562.7 ps against 595 and the skew 69.3 ps within a slice
 against 80, but 153.1 ps across the hierarchy against 100, inside the
 spine (`make check-clock-tree`), and the flat setup is -36.8 ps at SS
@@ -102,7 +107,7 @@ figure names the run or report that made it.
 | Skew, flat | 100 ps, 80 ps in a slice | 153.1 ps across the hierarchy (inside the spine), 69.3 ps in a slice (379.2 and 245.0 ps at eda152b) | `make check-clock-tree` on trial T6's sign-off netlists and parasitics, run `make_signoff`, section 11 |
 | Cells, all levels | about 110,000 | 114,431 | sign-off `all_levels_cells`, trial T6, run `make_signoff`, section 11 |
 | Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commits 55aa911 and c3ea59c, run `make_signoff`, section 11; `sor_slice_eco` in the same runs |
-| Top routed setup and hold | 0 ps | -33.6 ps at SS, -20.7 ps at FF without the ECO (-63.7 and -78.8 ps at eda152b) | sign-off slack, trial T6, run `make_signoff`, section 11 |
+| Top routed setup and hold | 0 ps | -33.6 ps at SS, -20.7 ps at FF without the ECO (-63.7 and -78.8 ps at eda152b); -2.5 and +3.1 ps on the extraction of two ECO passes, not yet judged by sign-off | sign-off slack, trial T6; the ECO's own extraction, trial T6e; run `make_signoff`, section 11 |
 | Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 6 |
 | Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) without the ECO | sign-off drc, lvs and routing, trial T6, run `make_signoff`, section 11 |
 | Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.22% (1.39 mV), 0.19% after the IR ECO (1.23 mV); 0.39% at eda152b | sign-off ir, `make signoff` of commit 13c25ee, run `make_signoff`, section 9; `sor_slice_eco`, run `ir_eco`, section 7 |
@@ -248,13 +253,13 @@ layout runs or by reading, and are not resolved yet.
   section 11). The flat insertion on a routed top with this stage is
   read by `make check-clock-tree` only on trial T6's top without its
   ECO.
-* The top's ECO stops when its route among the finished wires meets a
-  pin without an access point (DRT-1231): the retry in the same session
-  begins with 1,112 violations that no later iteration or region rip-up
-  clears, so the router keeps them in its own state (trial T6, run
-  `make_signoff`, section 11). A site of padding around the ECO's cells
-  stopped at the same pin. A retry in a session of its own, from the
-  database saved before the route, has not been written.
+* The ECO's route among the finished wires can stop on a pin without an
+  access point (DRT-1231), and a retry in the same session begins with
+  1,112 violations that no later iteration or region rip-up clears (trial
+  T6, run `make_signoff`, section 11). The top's stage therefore starts
+  again in a new session with the pin's cell freed
+  (`scripts/eco_sessions.sh`), which routed clean in trial T6e. The
+  slice's ECO and the IR ECOs still retry in the same session.
 * Global placement does not follow a mirrored macro's pins: with refill
   buffer B mirrored, every cell on its data pins was placed west of it
   (trial T5). The memories therefore stand unmirrored.
