@@ -186,3 +186,5 @@ make_signoff,sor_top,trial_t6_route_guides_c3ea59c,-15.0,-164.9,-5.4,0,,
 make_signoff,sor_top,trial_t6_detailed_route_c3ea59c,,,,,0,
 make_signoff,sor_top,trial_t6_signoff_no_eco_c3ea59c,-33.6,-2674.0,-20.7,,0,6654.5
 make_signoff,sor_slice,signoff_fresh_c3ea59c,3.2,0,5.7,,0,3848.9
+make_signoff,sor_top,trial_t6e_eco_fresh_session_c3ea59c,-16.0,-35.2,-7.0,,0,
+make_signoff,sor_top,trial_t6e_eco_second_pass_c3ea59c,-2.5,-3.3,3.1,,0,
