@@ -67,7 +67,11 @@ the ECO routed clean and read -16.0 ps setup and -7.0 ps hold on its own
 extraction, and a second pass -2.5 ps and +3.1 ps (trial T6e). The flow
 now does both: a stop on a pin without access starts the stage again in
 a new session (commit 24ae64f), and the ECO runs two passes (commit
-648bb51). No sign-off run has judged an ECO'd top yet. On T6's sign-off netlists the flat
+648bb51). Sign-off's timing checks on T6e's second database passed
+every hold item and missed setup by 14.5 ps on 2 endpoints (the
+`mem_req_ready` port into the memory unit's clock gate) and slew on the
+memory response registers' scan enable pins (2 at TT, 27 at FF); its
+layout checks were run on a stale GDS and do not count. On T6's sign-off netlists the flat
 insertion is 562.7 ps against 595 and the skew 69.3 ps within a slice
 against 80, but 153.1 ps across the hierarchy against 100, inside the
 spine (`make check-clock-tree`), and the flat setup is -36.8 ps at SS
