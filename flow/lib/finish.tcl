@@ -36,7 +36,13 @@ proc split_clock_leaves {leaves} {
   dict for {name net} $leaves {
     set sinks {}
     foreach iterm [$net getITerms] {
+      # Flip-flops only. With the tree's own buffers and the clock gates
+      # among the sinks, a split on a net of the fifth level put the eight
+      # leaves below it a stage deeper, and their registers by the spine's
+      # south edge arrived 60 ps after the mean (trial T6, run
+      # make_signoff, section 12).
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
@@ -75,6 +81,78 @@ proc split_clock_leaves {leaves} {
     }
   }
   return $split
+}
+
+# Pins over their slew limit at any loaded corner, read from the
+# checker's own report. A line that names a violation but does not parse
+# stops the stage.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      error "slew: unparsed line: $line"
+    }
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
+# Pins that repair_design leaves over their slew limit get a buffer of
+# their own, one a net: input pins behind a buffer at their centroid, and
+# the loads of an output pin behind a buffer beside its driver. On trial
+# T6e's second ECO pass repair_design found 5 such nets and changed none
+# of them: 27 scan enable pins of the memory response registers stayed
+# over at FF, on a net of 85 loads over 30 um, and an INVx1 driving a
+# slice pin at SS (run make_signoff, section 12). Returns the number of
+# buffers.
+proc split_slow_nets {pin_names} {
+  set inputs {}
+  set outputs {}
+  foreach name $pin_names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "slew: no pin named $name" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "slew: pin $name has no net" }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      dict set outputs [$net getName] $iterm
+    } else {
+      dict lappend inputs [$net getName] $iterm
+    }
+  }
+  set count 0
+  dict for {net_name driver} $outputs {
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_SL \
+      -location [list [microns $x] [microns $y]] -buffer_name slewbuf_$count -net_name slewnet_$count
+    puts [format "slew: the %d loads of net %s behind a buffer beside its driver" [llength $loads] $net_name]
+    incr count
+  }
+  dict for {net_name members} $inputs {
+    if {[dict exists $outputs $net_name]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [microns [expr {$sum_x / [llength $members]}]]
+    set y [microns [expr {$sum_y / [llength $members]}]]
+    insert_buffer -load_pins [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+      -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] -buffer_name slewbuf_$count -net_name slewnet_$count
+    puts [format "slew: %d pins of net %s behind a buffer at %.1f %.1f" [llength $members] $net_name $x $y]
+    incr count
+  }
+  return $count
 }
 
 # ----------------------------------------------------------------------

@@ -271,59 +271,6 @@ foreach slice $slices {
 }
 
 # ----------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------
-# Nearest leaf of the ungated register tree for each memory: a tree
-# buffer outside the gated trees that drives clock pins
-# The ungated tree's buffers are named clkbuf_<level>_<index>..._<root>_regs.
-# A filter on gated_clk alone let memory refill_b hang on a leaf of the
-# gated tree u_memory.data_clk, and sign-off's equivalence check and
-# gate-level simulation failed on it (make signoff of commit f45d93d,
-# run make_signoff, section 4).
-set register_tree "[$spine getName]_regs"
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![regsub {^clkbuf_[0-9_]+(_f_)?} [$inst getName] {} tree] || $tree ne $register_tree} continue
-  # Only buffers whose loads are all clock pins of registers, so that a
-  # memory is not hung on a buffer higher up the tree (one was, 125 ps
-  # ahead of the registers' mean).
-  set loads 0
-  set pure 1
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$load isInputSignal]} continue
-    incr loads
-    if {[[$load getMTerm] getName] ne "CLK"} { set pure 0 }
-  }
-  if {$loads && $pure} { lappend leaves $inst }
-}
-if {![llength $leaves]} { error "clock: no leaf of the register tree $register_tree" }
-foreach memory $memories {
-  lassign [pin_center [$memory findITerm clk]] x y
-  set nearest ""
-  set distance inf
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $leaf
-    }
-  }
-  # Each memory is clocked from the net that feeds its nearest leaf, a
-  # stage ahead of the registers around it. The macros ask for 50 ps of
-  # hold on their inputs. On the leaf itself they were clocked 11 to 48 ps
-  # after the spine's mean, the clock stage's hold repair stopped at its
-  # cap of 3,869 buffers with -23.4 ps left, and the cells beside the
-  # south refill buffer's pins, where the detailed router's violations
-  # stayed, filled 74% of the area. A stage ahead, they
-  # came 6 to 13 ps before the mean, and the repair ended at -0.2 ps with
-  # 3,340 buffers (top trials on commit 00a0869).
-  set feed [[$nearest findITerm A] getNet]
-  [$memory findITerm clk] connect $feed
-  puts "clock: [$memory getName] on the net of [$nearest getName] ([$feed getName]), [format %.1f $distance] um away"
-}
-
-# ----------------------------------------------------------------------
 # Trunk wires
 # ----------------------------------------------------------------------
 # Twice the spacing on the trunk's nets. The width stays at the minimum:
@@ -436,6 +383,7 @@ proc report_clock_arrivals {file} {
     [expr {[tcl::mathfunc::min {*}$pins] - $target}] [expr {[tcl::mathfunc::max {*}$pins] - $target}]]
   puts $handle [format "slices   latest_ps        %.1f" [expr {[tcl::mathfunc::max {*}$pins] + $::slice_tree_max}]]
   foreach memory $::memories {
+    if {[[$memory findITerm clk] getNet] eq "NULL"} continue
     puts $handle [format "%-36s clk_arrival_ps %.1f" [$memory getName] \
       [get_property [get_pins [$memory getName]/clk] arrival_max_rise]]
   }
@@ -496,6 +444,25 @@ proc clock_driver {iterm} {
   return ""
 }
 
+# Slowest clock pin of a flip-flop, clock gate or macro on a clock net,
+# at the slow corner. A move onto a higher net stays only while those pins
+# read at most 45 ps, the slow leaf step's limit: moved up a stage, four
+# port registers hung on a fifth-level net with a memory 50 um away and
+# read 78 ps (trial of this stage in run make_signoff, section 12). The
+# tree's own buffer inputs are left out: a slow one only delays its
+# buffer, which the arrival already counts.
+set move_slew_limit 45.0
+proc net_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string tolower [[$iterm getMTerm] getName]] ne "clk"} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
 proc spine_mean {} {
   return [mean [lmap pin [register_clock_pins clk] {get_property $pin arrival_max_rise}]]
 }
@@ -537,12 +504,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     $iterm connect $upper
     estimate_parasitics -placement
     set landing [get_property $pin arrival_max_rise]
-    if {abs($landing - $mean_arrival) >= $arrival - $mean_arrival} {
+    set slew [net_pin_slew $upper]
+    if {abs($landing - $mean_arrival) >= $arrival - $mean_arrival || $slew > $::move_slew_limit} {
       $iterm disconnect
       $iterm connect $lower
       estimate_parasitics -placement
-      puts [format "clock: pass %d, port register %s at %.1f ps (mean %.1f) stays: %.1f ps a stage up" \
-        $pass $name $arrival $mean_arrival $landing]
+      puts [format "clock: pass %d, port register %s at %.1f ps (mean %.1f) stays: %.1f ps a stage up, slew %.1f ps" \
+        $pass $name $arrival $mean_arrival $landing $slew]
       continue
     }
     dict set moved [$moving getName] 1
@@ -566,6 +534,312 @@ foreach register [port_registers] {
 }
 
 # ----------------------------------------------------------------------
+# Subtree balance
+# ----------------------------------------------------------------------
+# The builder balances each clock gate's subtree against the ungated
+# registers only coarsely, and the slow leaf step adds a stage under the
+# leaves that it splits. On trial T6's clock stage the memory request
+# registers under u_memory.u_data_gate arrived 35.7 ps before the spine's
+# mean (their gate was clocked 50 to 80 ps before the other gates), and 33
+# registers under split buffers by the spine's south edge up to 62 ps
+# after it. On its routed and extracted database the same two groups were
+# the ends of the 153.1 ps of skew across the hierarchy, and the early gate
+# the last setup miss (mem_req_ready into its enable, -14.5 ps at SS, run
+# make_signoff, section 12).
+# A subtree's root is the nearest clock gate or split buffer above its
+# registers. Where a root's registers arrive more than 10 ps after the
+# spine's mean, the root climbs a stage (it is fed from the net above its
+# driver, never out of a gated tree); where they arrive more than 10 ps
+# before it, the root gets a stage ahead of its clock input, of the size
+# that lands them nearest the mean. A change stays only where it brings
+# the subtree nearer the mean.
+set balance_limit 10.0
+set stage_candidates {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+                      BUFx4f_ASAP7_75t_L  BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_R  BUFx2_ASAP7_75t_R
+                      HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+proc root_input {root} {
+  return [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Registers by subtree root, as a dict of root name to {root pins}
+proc subtrees {} {
+  set groups {}
+  set roots {}
+  foreach pin [register_clock_pins clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set root ""
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set driver [clock_driver $iterm]
+      if {$driver eq ""} break
+      if {[string match ICG* [[$driver getMaster] getName]] || [string match clkbuf_split_* [$driver getName]]} {
+        set root $driver
+        break
+      }
+      set iterm [$driver findITerm A]
+      if {$iterm eq "NULL"} break
+    }
+    if {$root eq ""} continue
+    dict set roots [$root getName] $root
+    dict lappend groups [$root getName] $pin
+  }
+  set subtrees {}
+  dict for {name pins} $groups {
+    dict set subtrees $name [list [dict get $roots $name] $pins]
+  }
+  return $subtrees
+}
+
+# Names of the roots above a root. A root under another root that moves
+# the same way waits, so that no subtree is moved twice.
+proc root_ancestors {root} {
+  set names {}
+  set iterm [root_input $root]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [clock_driver $iterm]
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match clkbuf_split_* [$driver getName]]} {
+      lappend names [$driver getName]
+    }
+    set iterm [root_input $driver]
+    if {$iterm eq "NULL"} break
+  }
+  return $names
+}
+
+proc subtree_offset {pins mean_arrival} {
+  return [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $mean_arrival}]
+}
+
+# Late roots, up to two stages each
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set mean_arrival [spine_mean]
+  set moves {}
+  set late {}
+  dict for {name entry} [subtrees] {
+    lassign $entry root pins
+    set offset [subtree_offset $pins $mean_arrival]
+    if {$offset > $balance_limit} { dict set late $name [list $root $pins $offset] }
+  }
+  # Offsets as read before any move: each move retimes the subtrees below
+  dict for {name entry} $late {
+    lassign $entry root pins offset
+    if {[llength [lmap ancestor [root_ancestors $root] {if {[dict exists $late $ancestor]} {set ancestor} else continue}]]} {
+      puts [format "clock: pass %d, subtree %s at %+.1f ps waits for a root above it" $pass $name $offset]
+      continue
+    }
+    set input [root_input $root]
+    set driver [clock_driver $input]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [string match clktrunk* [$driver getName]]} continue
+    set lower [$input getNet]
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    lappend moves [list $name $input $lower $offset $pins]
+  }
+  if {![llength $moves]} break
+  estimate_parasitics -placement
+  set kept 0
+  foreach move $moves {
+    lassign $move name input lower offset pins
+    set landing [subtree_offset $pins $mean_arrival]
+    set slew [net_pin_slew [$input getNet]]
+    if {abs($landing) >= $offset || $slew > $move_slew_limit} {
+      $input disconnect
+      $input connect $lower
+      puts [format "clock: pass %d, subtree %s at %+.1f ps stays: %+.1f ps a stage up, slew %.1f ps" $pass $name $offset $landing $slew]
+    } else {
+      incr kept
+      puts [format "clock: pass %d, subtree %s from %+.1f to %+.1f ps: its root climbs a stage" $pass $name $offset $landing]
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: pass $pass, $kept of [llength $moves] late subtrees moved up a stage"
+  if {!$kept} break
+}
+
+# Early roots: a stage ahead of each, every candidate tried on all at once
+set mean_arrival [spine_mean]
+set stages {}
+set index 0
+set early {}
+dict for {name entry} [subtrees] {
+  lassign $entry root pins
+  set offset [subtree_offset $pins $mean_arrival]
+  if {$offset < -$balance_limit} { dict set early $name [list $root $pins $offset] }
+}
+dict for {name entry} $early {
+  lassign $entry root pins offset
+  if {[llength [lmap ancestor [root_ancestors $root] {if {[dict exists $early $ancestor]} {set ancestor} else continue}]]} {
+    puts [format "clock: subtree %s at %+.1f ps waits for a root above it" $name $offset]
+    continue
+  }
+  set input [root_input $root]
+  lassign [$root getLocation] root_x root_y
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $stage_candidates 0]] clkbalance_$index]
+  $stage setLocation $root_x $root_y
+  $stage setPlacementStatus PLACED
+  set net [new_clock_net clknet_balance_$index]
+  set upper [$input getNet]
+  [$stage findITerm A] connect $upper
+  $input disconnect
+  $input connect $net
+  [$stage findITerm Y] connect $net
+  lappend stages [list $name $stage $input $upper $net $offset $pins]
+  incr index
+}
+if {[llength $stages]} {
+  set best {}
+  foreach candidate $stage_candidates {
+    foreach entry $stages {
+      [lindex $entry 1] swapMaster [[ord::get_db] findMaster $candidate]
+    }
+    estimate_parasitics -placement
+    foreach entry $stages {
+      lassign $entry name stage input upper net offset pins
+      set landing [subtree_offset $pins $mean_arrival]
+      if {abs($landing) < abs($offset) && [net_pin_slew $net] <= $move_slew_limit &&
+          (![dict exists $best $name] || abs($landing) < abs([lindex [dict get $best $name] 1]))} {
+        dict set best $name [list $candidate $landing]
+      }
+    }
+  }
+  foreach entry $stages {
+    lassign $entry name stage input upper net offset pins
+    if {[dict exists $best $name]} {
+      lassign [dict get $best $name] candidate landing
+      $stage swapMaster [[ord::get_db] findMaster $candidate]
+      puts [format "clock: subtree %s from %+.1f to %+.1f ps behind a stage %s" $name $offset $landing $candidate]
+    } else {
+      $input disconnect
+      $input connect $upper
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      puts [format "clock: subtree %s at %+.1f ps stays: no stage brings it nearer" $name $offset]
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+report_clock_arrivals $reports/clock.arrivals.rpt
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+# Nearest leaf of the ungated register tree for each memory: a tree
+# buffer outside the gated trees that drives clock pins
+# The ungated tree's buffers are named clkbuf_<level>_<index>..._<root>_regs.
+# A filter on gated_clk alone let memory refill_b hang on a leaf of the
+# gated tree u_memory.data_clk, and sign-off's equivalence check and
+# gate-level simulation failed on it (make signoff of commit f45d93d,
+# run make_signoff, section 4).
+set register_tree "[$spine getName]_regs"
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regsub {^clkbuf_[0-9_]+(_f_)?} [$inst getName] {} tree] || $tree ne $register_tree} continue
+  # Only buffers whose loads are all clock pins of registers, so that a
+  # memory is not hung on a buffer higher up the tree (one was, 125 ps
+  # ahead of the registers' mean).
+  set loads 0
+  set pure 1
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    incr loads
+    if {[[$load getMTerm] getName] ne "CLK"} { set pure 0 }
+  }
+  if {$loads && $pure} { lappend leaves $inst }
+}
+if {![llength $leaves]} { error "clock: no leaf of the register tree $register_tree" }
+# Each memory is clocked a stage ahead of the registers around it, from
+# the net that feeds one of its four nearest leaves. The macros ask for
+# 50 ps of hold on their inputs. On the leaf itself they were clocked 11
+# to 48 ps after the spine's mean, the clock stage's hold repair stopped
+# at its cap of 3,869 buffers with -23.4 ps left, and the cells beside the
+# south refill buffer's pins, where the detailed router's violations
+# stayed, filled 74% of the area. A stage ahead, they came 6 to 13 ps
+# before the mean, and the repair ended at -0.2 ps with 3,340 buffers (top
+# trials on commit 00a0869).
+# The memories are hung once the leaves are split and the subtrees
+# balanced, which change the feed nets' loads, and each takes the feed net
+# that lands its clock pin nearest 10 ps before the mean with at most 45 ps
+# of slew. On the nearest leaf's feed net alone, refill buffer B's pin read
+# 129.9 ps of slew at SS, 93 um from the net's driver (trial of this stage
+# in run make_signoff, section 12).
+set memory_target [expr {[spine_mean] - 10.0}]
+set memory_buffers 0
+foreach memory $memories {
+  lassign [pin_center [$memory findITerm clk]] x y
+  set ranked {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    lappend ranked [list [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}] $leaf]
+  }
+  set feeds {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    set feed [[[lindex $entry 1] findITerm A] getNet]
+    if {![dict exists $feeds [$feed getName]]} { dict set feeds [$feed getName] [list $feed {*}$entry] }
+    if {[dict size $feeds] == 4} break
+  }
+  set best ""
+  set clk_pin [get_pins [$memory getName]/clk]
+  dict for {name entry} $feeds {
+    lassign $entry feed distance leaf
+    [$memory findITerm clk] connect $feed
+    estimate_parasitics -placement
+    set arrival [get_property $clk_pin arrival_max_rise]
+    set slew [get_property $clk_pin slew_max_rise]
+    [$memory findITerm clk] disconnect
+    set score [list [expr {$slew > 45.0 ? $slew : 0.0}] [expr {abs($arrival - $memory_target)}]]
+    puts [format "clock: %s on %s (%s, %.1f um away): %.1f ps, slew %.1f ps" \
+      [$memory getName] $name [$leaf getName] $distance $arrival $slew]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
+        ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
+      set best [list $score $feed]
+    }
+  }
+  [$memory findITerm clk] connect [lindex $best 1]
+  puts "clock: [$memory getName] on [[lindex $best 1] getName]"
+  if {[lindex $best 0 0] == 0.0} continue
+
+  # Where every feed net is too slow at the pin, the memory gets a buffer
+  # of its own beside its pin, which climbs a stage where that lands it
+  # nearer the target. Refill buffer B's pin, by the spine's south edge,
+  # read 98 to 205 ps on its four feed nets (trial of this stage in run
+  # make_signoff, section 12).
+  set feed [lindex $best 1]
+  set clk_iterm [$memory findITerm clk]
+  lassign [pin_center $clk_iterm] pin_x pin_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_memory_[incr memory_buffers]]
+  $buffer setLocation [expr {round($pin_x * [$block getDbUnitsPerMicron])}] [expr {round($pin_y * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  set net [new_clock_net clknet_memory_[$buffer getName]]
+  $clk_iterm disconnect
+  $clk_iterm connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $feed
+  estimate_parasitics -placement
+  set arrival [get_property $clk_pin arrival_max_rise]
+  set driver [clock_driver [$buffer findITerm A]]
+  if {$arrival > $memory_target + 10.0 && $driver ne "" && [$driver findITerm A] ne "NULL" &&
+      ![string match clktrunk* [$driver getName]]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set landing [get_property $clk_pin arrival_max_rise]
+    if {abs($landing - $memory_target) >= abs($arrival - $memory_target)} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "clock: %s behind %s on %s: %.1f ps, slew %.1f ps" [$memory getName] [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName] [get_property $clk_pin arrival_max_rise] [get_property $clk_pin slew_max_rise]]
+}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Column stage
 # ----------------------------------------------------------------------
 # The slice pins are due at the spine's mean less the slice's own tree.
@@ -585,9 +859,7 @@ puts [format "clock: slice pins %+.1f ps from their target" $offset]
 if {$offset < -10.0} {
   # The delay cells come last. On trial T6's placement, BUFx2_R left the
   # pins 10.7 ps early and HB1xp67_L 1.7 ps (run make_signoff, section 11).
-  set candidates {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
-                  BUFx4f_ASAP7_75t_L  BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_R  BUFx2_ASAP7_75t_R
-                  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+  set candidates $stage_candidates
   set stages {}
   foreach side {west east} {
     set column [$block findInst clktrunk_column_$side]
