@@ -47,6 +47,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   global_route -start_incremental
 
   repair_design -slew_margin 10 -cap_margin 10
+  set slow_pins [slew_violators]
+  if {[llength $slow_pins]} {
+    puts "eco: [llength $slow_pins] pins still over their slew limit after repair_design"
+    puts "eco: [split_slow_nets $slow_pins] buffers for them"
+    puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
+  }
   repair_hold -hold_margin 3 -max_buffer_percent 5
   repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 
