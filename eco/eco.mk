@@ -143,9 +143,12 @@ $(TOP_ECO)/regions.txt: $(TOP_ECO)/maps/start.VDD.csv $(TOP_ECO)/maps/start.VSS.
 # only: with five nets displaced for a stack, the spine's route among the
 # finished wires kept 120 violations (53 nets) from its sixth iteration on,
 # where such straps and moved buffers met.
-$(TOP_ECO)/route.odb: $(TOP_ECO)/start.odb $(TOP_ECO)/regions.txt $(ECO_SCRIPTS) flow/sor_top/setup.tcl
+$(TOP_ECO)/route.odb: $(TOP_ECO)/start.odb $(TOP_ECO)/regions.txt $(ECO_SCRIPTS) flow/sor_top/setup.tcl \
+  scripts/eco_sessions.sh
 	@echo "== sor_top_eco ir_eco"
+	@mkdir -p $(TOP_ECO)/reports
 	@DESIGN=sor_top ECO_DIR=$(TOP_ECO) STRAP_SEARCH=2.7 RIP_LIMIT=0 \
+	  scripts/eco_sessions.sh $(TOP_ECO)/reports/ir_eco.access_pins \
 	  $(TOP_ECO_RUN) eco/ir_eco.tcl > $(TOP_ECO)/logs/ir_eco.log 2>&1 \
 	  || { tail -40 $(TOP_ECO)/logs/ir_eco.log; exit 1; }
 	@grep "^ir_eco:" $(TOP_ECO)/logs/ir_eco.log
@@ -156,9 +159,10 @@ $(TOP_ECO)/route.spef: $(TOP_ECO)/route.odb $(TOP_ECO_SLICE_INPUTS) flow/sor_top
 	  || { tail -40 $(TOP_ECO)/logs/extract.log; exit 1; }
 
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.spef $(TOP_ECO)/final.v &: \
-  $(TOP_ECO)/route.spef flow/sor_top/eco.tcl constraints/sor_top.func.sdc
+  $(TOP_ECO)/route.spef flow/sor_top/eco.tcl constraints/sor_top.func.sdc scripts/eco_sessions.sh
 	@echo "== sor_top_eco eco"
-	@$(TOP_ECO_RUN) flow/sor_top/eco.tcl > $(TOP_ECO)/logs/eco.log 2>&1 \
+	@scripts/eco_sessions.sh $(TOP_ECO)/reports/eco.access_pins \
+	  $(TOP_ECO_RUN) flow/sor_top/eco.tcl > $(TOP_ECO)/logs/eco.log 2>&1 \
 	  || { tail -40 $(TOP_ECO)/logs/eco.log; exit 1; }
 	@grep -E "^eco:" $(TOP_ECO)/logs/eco.log
 
