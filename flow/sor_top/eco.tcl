@@ -37,7 +37,8 @@ puts [format "eco: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_slack] 
 
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit"
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
+# A pass repairs where setup is under its 12 ps margin (see below).
+if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 0} {
   remove_fillers
 
   set before {}
@@ -53,8 +54,18 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
     puts "eco: [split_slow_nets $slow_pins] buffers for them"
     puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
   }
+  # Setup before hold. The setup repair's faster cells undid hold buffers:
+  # with hold first, the first pass took the hold slack from -6.5 to
+  # -10.3 ps and the second left -5.2 ps, on the write data pins of
+  # refill buffer B (trial T7, run make_signoff, section 12). The hold
+  # repair does not give up setup slack for hold.
+  # The setup margin is 12 ps: sign-off's port budgets count from its
+  # own mean clock arrival, 10.7 ps after this extraction's, and it read
+  # the path from mem_rsp_valid into the response gate's enable at -3.9 ps
+  # where this session read +6.8 ps (trial T7, run make_signoff,
+  # section 12).
+  repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   repair_hold -hold_margin 3 -max_buffer_percent 5
-  repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 
   # Only new and resized cells may move.
   set locked {}
