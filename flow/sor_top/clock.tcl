@@ -840,6 +840,39 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Idle tree buffers
+# ----------------------------------------------------------------------
+# A climb can leave the buffer it left without a load: on trial T7, 24
+# tree buffers drove nothing, had no extracted wire, and the own flat
+# checks stopped on them (run make_signoff, section 12). Such buffers go,
+# with any buffer above that they leave idle in turn.
+set idle_removed 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf|clkbalance)} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      incr loads [llength [$net getBTerms]]
+    }
+    if {!$loads} { lappend idle $inst }
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr idle_removed
+  }
+}
+puts "clock: $idle_removed idle tree buffers removed"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Column stage
 # ----------------------------------------------------------------------
 # The slice pins are due at the spine's mean less the slice's own tree.
