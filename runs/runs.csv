@@ -188,3 +188,11 @@ make_signoff,sor_top,trial_t6_signoff_no_eco_c3ea59c,-33.6,-2674.0,-20.7,,0,6654
 make_signoff,sor_slice,signoff_fresh_c3ea59c,3.2,0,5.7,,0,3848.9
 make_signoff,sor_top,trial_t6e_eco_fresh_session_c3ea59c,-16.0,-35.2,-7.0,,0,
 make_signoff,sor_top,trial_t6e_eco_second_pass_c3ea59c,-2.5,-3.3,3.1,,0,
+make_signoff,sor_top,trial_t7_clock_e0c9d91,-6.7,-18.0,-0.1,,,
+make_signoff,sor_top,trial_t7_route_guides_e0c9d91,-1.3,-2.2,-4.5,0,,
+make_signoff,sor_top,trial_t7_detailed_route_e0c9d91,,,,,0,
+make_signoff,sor_top,trial_t7_eco_before_e0c9d91,-24.0,-1215.0,-6.5,,,
+make_signoff,sor_top,trial_t7_eco_pass1_5725fea,-7.0,-38.7,-10.3,,0,
+make_signoff,sor_top,trial_t7_eco_pass2_5725fea,4.0,0.0,-5.2,,0,
+make_signoff,sor_top,trial_t7_signoff_5725fea,-3.9,-3.9,-5.2,,0,6663.6
+make_signoff,sor_top,trial_t7_eco_pass3_88d3bf8,7.6,0.0,-2.9,,0,
