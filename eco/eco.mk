@@ -148,7 +148,7 @@ $(TOP_ECO)/route.odb: $(TOP_ECO)/start.odb $(TOP_ECO)/regions.txt $(ECO_SCRIPTS)
 	@echo "== sor_top_eco ir_eco"
 	@mkdir -p $(TOP_ECO)/reports
 	@DESIGN=sor_top ECO_DIR=$(TOP_ECO) STRAP_SEARCH=2.7 RIP_LIMIT=0 \
-	  scripts/eco_sessions.sh $(TOP_ECO)/reports/ir_eco.access_pins \
+	  scripts/eco_sessions.sh $(TOP_ECO)/reports/ir_eco.access_pins env \
 	  $(TOP_ECO_RUN) eco/ir_eco.tcl > $(TOP_ECO)/logs/ir_eco.log 2>&1 \
 	  || { tail -40 $(TOP_ECO)/logs/ir_eco.log; exit 1; }
 	@grep "^ir_eco:" $(TOP_ECO)/logs/ir_eco.log
@@ -161,7 +161,7 @@ $(TOP_ECO)/route.spef: $(TOP_ECO)/route.odb $(TOP_ECO_SLICE_INPUTS) flow/sor_top
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.spef $(TOP_ECO)/final.v &: \
   $(TOP_ECO)/route.spef flow/sor_top/eco.tcl constraints/sor_top.func.sdc scripts/eco_sessions.sh
 	@echo "== sor_top_eco eco"
-	@scripts/eco_sessions.sh $(TOP_ECO)/reports/eco.access_pins \
+	@scripts/eco_sessions.sh $(TOP_ECO)/reports/eco.access_pins env \
 	  $(TOP_ECO_RUN) flow/sor_top/eco.tcl > $(TOP_ECO)/logs/eco.log 2>&1 \
 	  || { tail -40 $(TOP_ECO)/logs/eco.log; exit 1; }
 	@grep -E "^eco:" $(TOP_ECO)/logs/eco.log
