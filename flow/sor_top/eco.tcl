@@ -67,13 +67,15 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   repair_hold -hold_margin 3 -max_buffer_percent 5
 
-  # Memory inputs within 10 ps of their hold limit get a hold cell of
+  # Memory inputs within 20 ps of their hold limit get a hold cell of
   # their own where setup has room for it. The write data pins of refill
   # buffer B, 256 of them clocked about 50 ps after their launching
   # registers at FF, came back a few ps short after every pass, on other
   # bits each time (-10.3, -5.2 and -2.9 ps after three passes of trial
   # T7, run make_signoff, section 12); the third pass left 18 within 10 ps,
-  # each with more than 150 ps of setup slack.
+  # each with more than 150 ps of setup slack. With cells on those 18, the
+  # fourth read -3.0 ps on a bit that had stood above 10 ps: a pass moves
+  # the untouched bits by up to 6 ps, hence the 20 ps.
   set macro_pins 0
   foreach memory [block_instances fakeram7*] {
     foreach iterm [$memory getITerms] {
@@ -83,7 +85,7 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
       if {$pin eq ""} continue
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      if {$hold eq "INF" || $hold >= 10.0 || $setup < 60.0} continue
+      if {$hold eq "INF" || $hold >= 20.0 || $setup < 60.0} continue
       set box [$iterm getBBox]
       set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
