@@ -158,13 +158,22 @@ $(TOP_ECO)/route.spef: $(TOP_ECO)/route.odb $(TOP_ECO_SLICE_INPUTS) flow/sor_top
 	@STAGE=route $(TOP_ECO_RUN) flow/sor_top/extract.tcl > $(TOP_ECO)/logs/extract.log 2>&1 \
 	  || { tail -40 $(TOP_ECO)/logs/extract.log; exit 1; }
 
+# Timing repair in two passes, as the top's own last stage: on trial T7's
+# IR ECO one pass left hold at -5.2 ps, on a write data path of refill
+# buffer B that its re-route had taken 26 ps faster (run make_signoff,
+# section 12).
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.spef $(TOP_ECO)/final.v &: \
   $(TOP_ECO)/route.spef flow/sor_top/eco.tcl constraints/sor_top.func.sdc scripts/eco_sessions.sh
 	@echo "== sor_top_eco eco"
-	@scripts/eco_sessions.sh $(TOP_ECO)/reports/eco.access_pins env \
+	@ECO_TO=eco1 scripts/eco_sessions.sh $(TOP_ECO)/reports/eco.access_pins env \
 	  $(TOP_ECO_RUN) flow/sor_top/eco.tcl > $(TOP_ECO)/logs/eco.log 2>&1 \
 	  || { tail -40 $(TOP_ECO)/logs/eco.log; exit 1; }
 	@grep -E "^eco:" $(TOP_ECO)/logs/eco.log
+	@echo "== sor_top_eco eco2"
+	@ECO_FROM=eco1 ECO_NAME=eco2 scripts/eco_sessions.sh $(TOP_ECO)/reports/eco2.access_pins env \
+	  $(TOP_ECO_RUN) flow/sor_top/eco.tcl > $(TOP_ECO)/logs/eco2.log 2>&1 \
+	  || { tail -40 $(TOP_ECO)/logs/eco2.log; exit 1; }
+	@grep -E "^eco:" $(TOP_ECO)/logs/eco2.log
 
 TOP_ECO_GDS = $(foreach flavour,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
   $(TOP_ECO_SLICE)/final.gds
