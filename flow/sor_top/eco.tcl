@@ -106,10 +106,29 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
       lappend locked $inst
     }
   }
+  # A resized cell that stands FIRM (a port buffer) is legalized as well,
+  # and stands FIRM again after. Upsized in place, a port buffer overlapped
+  # its neighbour, and sign-off's LVS found vin2_ready shorted to
+  # vin3_data[103] through the two cells (trial T7e, run make_signoff,
+  # section 12).
+  set firm {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
+  puts "eco: [llength $firm] resized fixed cells to legalize"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
 
   # Every net of a new, resized or moved cell loses its wire and is
   # routed again.
