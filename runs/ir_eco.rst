@@ -416,3 +416,50 @@ The drop went from 1.36 to 1.20 mV on VDD and from 1.39 to 1.23 mV on
 VSS (0.22% to 0.19% on both, against the goal of 0.36%), with setup
 +4.3 ps at SS and hold +2.6 ps at FF. The pictures of section 2 are
 unchanged by it, since the maps before and after are those of r4.
+
+8 Top ECO on trial T7
+=====================
+
+The top's IR ECO had not run through on any top since section 3. It was
+run on trial T7's routed top (commit e0c9d91 with the ECO of commit
+5725fea, run ``make_signoff``, section 12: sign-off read 1.88%, 11.84 mV,
+against the 1.80% goal) with the slice's IR ECO database of the make
+signoff of commit 4e89c2a, by ``make eco-top THREADS=6`` in a worktree,
+with the slice's and the top's signed-off files taken as they stood
+(``-o``). The first attempt stopped at once: the session wrapper of
+commit 4e89c2a took the build folder's assignment for the command
+(``TOP_BUILD_DIR=build/sor_top_eco: No such file or directory``); commit
+35dd35d runs it through ``env``. The second:
+
+::
+
+    == sor_top_eco ir_start
+    Percentage drop  : 2.14 %      (VDD, the flow's vectorless map)
+    Percentage drop  : 1.73 %      (VSS)
+    ir_eco: 38 hot regions
+    ir_eco: 9 straps with 54 vias over 38 regions, 0 signal nets to route again
+    ir_eco: 68 clock buffers moved, 116 nets to route again
+    route among the finished wires: 620, 12, 6 and 0 violations
+    eco: setup 5.1 ps, hold -6.7 ps
+    eco: 117 memory input pins get a hold cell of their own
+    eco: 425 nets to route again, 0 violations after the route
+    setup_wns_ps  9.7
+    hold_wns_ps   -5.2
+    == sor_top_eco ir_final
+    Percentage drop  : 2.12 %      (VDD)
+    Percentage drop  : 1.66 %      (VSS)
+
+For the first time the top's IR ECO routed clean among the finished
+wires. It changed little: 29 of the 38 hot regions, those of the spine's
+centre beside the branch point, where the roots of the packers' sixteen
+gated trees and their first buffers stand together, had no free track for
+a strap (``ir_eco.straps.rpt``), and the flow's map moved from 2.14% to
+2.12% on VDD and from 1.73% to 1.66% on VSS. The goal of 1.80% on
+sign-off's map (1.88% before) is therefore not expected from this ECO;
+the cause is the crowding of the gated trees' roots at the spine's
+centre, which the ECO moves only a few sites.
+
+A second timing pass on that database (commit b3f2a3f makes two passes
+the rule for the top's IR ECO) put cells on 3 more memory pins, routed
+clean and read +12.4 ps setup and -4.5 ps hold, again on a write data pin
+of refill buffer B (bit 21). Sign-off was not run on it.
