@@ -196,3 +196,10 @@ make_signoff,sor_top,trial_t7_eco_pass1_5725fea,-7.0,-38.7,-10.3,,0,
 make_signoff,sor_top,trial_t7_eco_pass2_5725fea,4.0,0.0,-5.2,,0,
 make_signoff,sor_top,trial_t7_signoff_5725fea,-3.9,-3.9,-5.2,,0,6663.6
 make_signoff,sor_top,trial_t7_eco_pass3_88d3bf8,7.6,0.0,-2.9,,0,
+make_signoff,sor_top,trial_t7_eco_pass4_b5aeff6,12.3,0.0,-3.0,,0,
+make_signoff,sor_top,trial_t7_eco_pass5_98dae31,12.3,0.0,3.1,,0,
+make_signoff,sor_top,trial_t7e_signoff_98dae31_overlap,,,,,1,
+make_signoff,sor_top,trial_t7f_eco_pass6_b44c147,12.3,0.0,3.1,,0,
+make_signoff,sor_top,trial_t7f_signoff_b44c147,12.7,0.0,3.1,,0,6672.0
+ir_eco,sor_top,trial_t7_ir_eco_pass1,9.7,,-5.2,,0,
+ir_eco,sor_top,trial_t7_ir_eco_pass2,12.4,,-4.5,,0,
