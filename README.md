@@ -8,81 +8,46 @@ read back in their turn. The block is built in ASAP7 at 1.06 GHz (943 ps) as
 four hardened slices (`sor_slice`) and a top (`sor_top`) with 20 SRAM
 macros.
 
-![Placed slice](runs/slice_place.png)
+![Routed top, trial T7f](runs/top_t7e_final.png)
 
-The placed slice (placement stage of the clean `make signoff` of commit
-73f6edb, run `make_signoff`, section 2; drawn by `make runs/slice_place.png`):
-the four vertex banks in facing pairs (grey), flip-flops (blue), logic
-(green) and buffers (orange), with the vertex ports on the west edge, the
-links to the top on the east edge, and the strips over the two middle banks
-kept free of cells.
+The routed top of trial T7f (run `make_signoff`, section 12; drawn by
+`scripts/gds_png.py` from its GDS, M2 to M7): the four slices in two
+columns, west R0 and east MY, either side of the 80 um spine with the
+patch directory, the spill directory and the two refill buffers.
 
-## Status
+## Release and status
 
-The design is not signed off, and release 1.0 has not been made. The
-slice is signed off; the top is not.
+Release 1.0 has not been made, and the design is not signed off.
 
-The last `make signoff` runs from a fresh clone, of commits 55aa911
-and c3ea59c (run `make_signoff`, section 11), built the slice and judged
-it `SIGNOFF PASS` at `sor_slice` with 27 checks passed, on a layout
-identical to that of commit db26720 (section 6): setup +3.2 ps at SS,
-hold +5.7 ps at FF, mean clock latency 248.9 ps with 41.9 ps of skew at
-SS, port skew 19.7 ps, clock-pin slew 32.3 ps at TT, no pin over the
-slew limit, and 0.22% worst static drop. In both runs the slice's IR
-hot-spot ECO was built and judged `SIGNOFF PASS` at `sor_slice_eco` with
-28 checks passed: 31 M5 straps with their via stacks and 40 moved clock
-buffers take the drop to 0.19% on both rails, with setup +4.3 ps and
-hold +2.6 ps (run `ir_eco`, section 7). The slice's hand-off views were
-written from the ECO's database, and its abstract matches its GDS at
-every pin (run `handoff_views`, section 7).
+* **Slice**: `SIGNOFF PASS` at `sor_slice` in every clean `make signoff`
+  since commit db26720, the last of commit 98dae31; its IR hot-spot ECO is
+  `SIGNOFF PASS` at `sor_slice_eco` (0.19% worst drop against the 0.36%
+  goal).
+* **Top**: not signed off. Its best database, trial T7f (run `make_signoff`,
+  section 12), failed sign-off only on pending rows that nothing failed
+  under (removed since) and on `record`, which compares a trial with the
+  last recorded run: setup +12.7 ps at SS, hold +3.1 ps at FF, clock-pin
+  slew 55.9 ps at TT, port skew 25.9 ps, LVS and DRC clean, 1.88% worst
+  static drop. A top from a clean `make signoff` of the present flow has
+  not been judged yet.
+* **Top IR ECO**: routed clean for the first time on trial T7, but not
+  judged by sign-off; the flow's own map moved from 2.14% to 2.12% on VDD,
+  since 29 of its 38 hot regions, at the spine's centre, had no free
+  track for a strap (run `ir_eco`, section 8). The 1.80% goal is not
+  expected from it.
+* **Own checks**: the flat skew across the hierarchy misses (128.6 ps
+  against 100 on trial T7, read by a copy of `make check-clock-tree`,
+  since T7's idle clock buffers stop the check itself); flat timing has
+  not run on a top of the present clock stage.
+* **Hand-off**: `make handoff` builds the views listed under Hand-off
+  views; the slice's were last built from its IR ECO database (run
+  `handoff_views`, section 7); the top's have not been built from a
+  signed-off database.
 
-Neither run gave a top database. The first mirrored the southern refill
-buffer, whose detailed route then converged, but its ECO stalled on the
-nets that crossed the spine between the two buffers; the mirror was
-taken back. The second was stopped in its ECO, whose route among the
-finished wires stopped on a pin without an access point (DRT-1231) and
-kept 1,112 violations through every later iteration of the same
-session. Two causes of the earlier tops' misses were found and fixed on
-the way. The guides' global route had spent its 50 extra iterations on
-overflow beside the south-east slice while the trunk rule stood on
-`clk_branch` and the column stage nets, and had taken signal nets and a
-clock leaf far round the spine (T3: -1,283.2 ps setup and -751.3 ps hold
-on its guides). Without the rule on those nets it needs 3 extra
-iterations, the guides keep the repair's timing (-15.0 and -5.4 ps in
-trial T6), and the detailed route converges in six passes with no net
-more than 100 um longer than its pin box. The ECO's route among the
-finished wires now has 32 iterations, and with them T3's ECO routed
-clean.
-
-The top's latest sign-off is trial T6's routed database without its ECO
-(commit c3ea59c, run `make_signoff`, section 11): `SIGNOFF FAIL`, with
-25 checks passed, routing and clocks failing only on pending rows that
-nothing fails under any more (removed since), and slack, electrical and
-levels open. Setup -33.6 ps at SS (logic depth in the patch directory's
-walker into `cmd_op`), hold -20.7 ps at FF, 63 pins over the slew limit
-at SS, port skew 44.1 ps, clock-pin slew 51.2 ps, no router or DRC
-violation, LVS clean, and 1.88% worst static drop against 2.0%. Run
-again in a session of its own, with the stopping pin's cell freed first,
-the ECO routed clean and read -16.0 ps setup and -7.0 ps hold on its own
-extraction, and a second pass -2.5 ps and +3.1 ps (trial T6e). The flow
-now does both: a stop on a pin without access starts the stage again in
-a new session (commit 24ae64f), and the ECO runs two passes (commit
-648bb51). Sign-off's timing checks on T6e's second database passed
-every hold item and missed setup by 14.5 ps on 2 endpoints (the
-`mem_req_ready` port into the memory unit's clock gate) and slew on the
-memory response registers' scan enable pins (2 at TT, 27 at FF); its
-layout checks were run on a stale GDS and do not count. On T6's sign-off netlists the flat
-insertion is 562.7 ps against 595 and the skew 69.3 ps within a slice
-against 80, but 153.1 ps across the hierarchy against 100, inside the
-spine (`make check-clock-tree`), and the flat setup is -36.8 ps at SS
-and hold -20.7 ps at FF (`make check-flat-timing`). On the same
-netlists, `make check-bist-final` passed: all 20 macros marched in each
-of 29 runs and the register reading pass, and with the planted stuck
-bit the 16 banks' fail bits set (run `bist_final`, section 5). The scan
-shift and four-state reset checks last ran on the trial of commit
-1591092 (`make own-sim-checks`, run `top_clock_trunk`, section 7).
-
-Every open item is listed in `signoff/pending`.
+Every open item is a row of `signoff/pending`. The figures in the table
+below name their run; the top's come from trials T7 and T7f,
+the slice's from the tenth run (commit 98dae31) and the runs before it
+with the same slice layout.
 
 The following table gives the targets against the measured results. Each
 figure names the run or report that made it.
@@ -90,7 +55,7 @@ figure names the run or report that made it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Slice cells (planned) | 24,000 (limit 48,000) | 24,263 at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, run `make_signoff`, section 6 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
-| Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,203 without buffers and ties (28,472 synthesized) | sign-off `size` and `synth_cells`, trial T6, run `make_signoff`, section 11 |
+| Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,203 without buffers and ties (28,472 synthesized) | sign-off `size` and `synth_cells`, trial T7f, run `make_signoff`, section 12 |
 | 64-vertex patch drain | 32 cycles | 32 | bench run `test=workload`, `bench_patch_drain_cycles` |
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
 | Directory hit to first beat | 10 cycles | 8 | RTL assertion, doc/plan.rst section 2.3 |
@@ -106,19 +71,68 @@ figure names the run or report that made it.
 | Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 5 |
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
 | Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 41.9 ps skew (387.0 and 188.9 ps at eda152b) | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), `make signoff` of commit db26720, run `make_signoff`, section 6 |
-| Top clock tree | slice pins matched within 10 ps | 10.7 ps early with the slowest buffer stage in trial T6 (45.5 ps without it), 1.7 ps early with the HB1xp67_L stage of commit 9507ee2 on the same placement (118.9 to 197.0 ps late at eda152b); placement parasitics, not yet read on a routed top | the top's clock stage, trial T6, run `make_signoff`, section 11 |
-| Insertion delay, flat | at most 595 ps | 562.7 ps without the top's ECO (778.3 ps at eda152b) | `make check-clock-tree` on trial T6's sign-off netlists and parasitics, run `make_signoff`, section 11 |
-| Skew, flat | 100 ps, 80 ps in a slice | 153.1 ps across the hierarchy (inside the spine), 69.3 ps in a slice (379.2 and 245.0 ps at eda152b) | `make check-clock-tree` on trial T6's sign-off netlists and parasitics, run `make_signoff`, section 11 |
-| Cells, all levels | about 110,000 | 114,431 | sign-off `all_levels_cells`, trial T6, run `make_signoff`, section 11 |
-| Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commits 55aa911 and c3ea59c, run `make_signoff`, section 11; `sor_slice_eco` in the same runs |
-| Top routed setup and hold | 0 ps | -33.6 ps at SS, -20.7 ps at FF without the ECO (-63.7 and -78.8 ps at eda152b); -2.5 and +3.1 ps on the extraction of two ECO passes, not yet judged by sign-off | sign-off slack, trial T6; the ECO's own extraction, trial T6e; run `make_signoff`, section 11 |
+| Top clock tree | slice pins matched within 10 ps | +1.3 to +8.2 ps from target, 6.9 ps between the pins, on trial T7's routed top (flow's extraction, SS); 118.9 to 197.0 ps late at eda152b | a script on T7's final database, run `make_signoff`, section 12 |
+| Insertion delay, flat | at most 595 ps | 548.9 ps on trial T7 (a copy of the check without its stop on idle buffers; 562.7 ps on T6, 778.3 ps at eda152b) | `checks/clock_tree.tcl` on T7's sign-off netlists and parasitics, run `make_signoff`, section 12 |
+| Skew, flat | 100 ps, 80 ps in a slice | 128.6 ps across the hierarchy (slice's latest register to a packer's earliest), 69.2 ps in a slice; 153.1 ps on T6, 379.2 and 245.0 ps at eda152b | as above |
+| Cells, all levels | about 110,000 | 114,431 | sign-off `all_levels_cells`, trial T7f, run `make_signoff`, section 12 |
+| Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commits 55aa911 and c3ea59c (run `make_signoff`, section 11) and 98dae31 (section 12); `sor_slice_eco` in the same runs |
+| Top routed setup and hold | 0 ps | +12.7 ps at SS, +3.1 ps at FF (-63.7 and -78.8 ps at eda152b) | sign-off slack, trial T7f, run `make_signoff`, section 12 |
 | Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 6 |
-| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) without the ECO | sign-off drc, lvs and routing, trial T6, run `make_signoff`, section 11 |
+| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off drc, lvs and routing, trial T7f, run `make_signoff`, section 12 |
 | Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.22% (1.39 mV), 0.19% after the IR ECO (1.23 mV); 0.39% at eda152b | sign-off ir, `make signoff` of commit 13c25ee, run `make_signoff`, section 9; `sor_slice_eco`, run `ir_eco`, section 7 |
-| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.88% (11.84 mV) without the ECO (1.99% and 1.91% at eda152b; estimates: typical-only SRAM views); no top IR ECO yet | sign-off ir, trial T6, run `make_signoff`, section 11 |
-| Power at SS, workload | see the specification | slice 30.17 mW (run `make_signoff`, section 6); top 159.3 mW with the four slices in trial T6 (run `make_signoff`, section 11; estimates) | sign-off power |
+| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.88% (11.84 mV); the IR ECO on trial T7 moved the flow's own map from 2.14% to 2.12% and was not judged by sign-off (estimates: typical-only SRAM views) | sign-off ir, trial T7f, run `make_signoff`, section 12; run `ir_eco`, section 8 |
+| Power at SS, workload | see the specification | slice 30.17 mW (run `make_signoff`, section 6); top 159.3 mW with the four slices in trial T7f (run `make_signoff`, section 12; estimates) | sign-off power |
 
-The figures come from the runs and reports named in the table. Rows that name a trial come from the trial runs of the present flow described under Status. Trial T6 is the top of commit c3ea59c routed on the slice of the make signoff of commit 55aa911 and judged by sign-off without its ECO. The rows of run `make_signoff`, section 9, come from `make signoff` in a fresh clone of commit 13c25ee, in one go, whose slice was signed off and whose top was stopped in its ECO; the slice's IR ECO ran on that run's slice afterwards. The rows of run `make_signoff`, section 6, come from `make signoff` in a fresh clone of commit db26720, in one go, whose slice was signed off and whose top stopped in its route stage. The rows of section 5 come from `make signoff` in a fresh clone of commit eda152b, in one go: both levels built to GDS, the sign-off runs of both, and the own checks on their sign-off netlists and parasitics. The rest are as landed in commit d73ec2a.
+
+The figures come from the runs and reports named in the table. Trial T7 is the top of commit e0c9d91 routed on trial T6's placement with the slice of the make signoff of commit 55aa911, whose views equal those of every later run; T7f is its database after the ECO passes of commits 88d3bf8 to b44c147, judged by sign-off. The slice rows come from the make signoff runs named in them, whose slice layouts are identical from commit db26720 on. Rows that name section 5 come from `make signoff` in a fresh clone of commit eda152b, in one go. The rest are as landed in commit d73ec2a.
+
+## Status in detail
+
+The tenth `make signoff` ran from a fresh clone of commit 98dae31 with
+`THREADS=8` (run `make_signoff`, section 12). Its slice and the slice's
+IR ECO were judged `SIGNOFF PASS` (27 and 28 checks passed), on a layout
+identical to that of commit db26720: setup +3.2 ps at SS, hold +5.7 ps
+at FF, mean clock latency 248.9 ps with 41.9 ps of skew at SS, port skew
+19.7 ps, clock-pin slew 32.3 ps at TT, no pin over the slew limit and
+0.22% worst static drop (0.19% after the IR ECO, with setup +4.3 ps and
+hold +2.6 ps). Its top was still in its ECO when this README was written.
+
+The top's last misses had three causes, each fixed at the clock stage or
+in the ECO and judged on trial T7, the top of the present clock stage on
+the placement of trial T6 (run `make_signoff`, section 12):
+
+* The tree builder left the memory request gate's subtree 35.7 ps ahead
+  of the spine's mean, and the gate's own clock pin 50 to 80 ps ahead of
+  the other gates, which was both the early end of the skew across the
+  hierarchy and the setup miss into the gate's enable. The slow leaf step
+  had moved tree buffers behind its split buffers, so 33 registers by the
+  spine's south edge came 55 to 62 ps after the mean. A subtree balance
+  step now climbs late subtrees a stage and puts a stage ahead of early
+  ones, and the split takes flip-flops only: the stage's spread fell from
+  109.9 to 66.0 ps, port skew on the routed top from 44.1 to 25.9 ps and
+  sign-off's skew from 113.6 to 77.7 ps.
+* The ECO repaired hold before setup, and its setup repair undid hold
+  buffers at refill buffer B's write data pins, which are clocked about
+  50 ps after their launching registers at FF; it now repairs setup first,
+  with a 12 ps margin (sign-off's port reference arrives 10.7 ps after the
+  flow's), and puts a hold cell on every memory input within 20 ps of
+  its hold limit.
+* `repair_design` left long scan enable nets over the slew limit; such
+  pins now get a buffer of their own.
+
+On trial T7f, sign-off then failed only on the pending rows that nothing
+failed under (removed since) and on `record`, which compares a trial
+with the last recorded run: setup +12.7 ps at SS, hold +3.1 ps at FF,
+clock-pin slew 55.9 ps at TT against 60, port skew 25.9 ps, LVS and DRC
+clean, 1.88% worst static drop. On the way, T7e showed that an upsized
+port buffer standing FIRM was not legalized and shorted two ports in the
+GDS; commit b44c147 legalizes it and checks the placement, after the
+tenth run's commit.
+
+The flat skew across the hierarchy, 128.6 ps against 100 on T7's
+netlists, stays open, and the top's IR ECO routed clean for the first
+time but changes the drop little, since the hot regions at the spine's
+centre have no free track for a strap (run `ir_eco`, section 8).
 
 ![Placed top](runs/top_place.png)
 
@@ -260,15 +274,37 @@ layout runs or by reading, and are not resolved yet.
 * The ECO's route among the finished wires can stop on a pin without an
   access point (DRT-1231), and a retry in the same session begins with
   1,112 violations that no later iteration or region rip-up clears (trial
-  T6, run `make_signoff`, section 11). The top's stage therefore starts
-  again in a new session with the pin's cell freed
-  (`scripts/eco_sessions.sh`), which routed clean in trial T6e. The
-  slice's ECO and the IR ECOs still retry in the same session.
+  T6, run `make_signoff`, section 11). The top's ECO and IR ECO therefore
+  start again in a new session with the pin's cell freed
+  (`scripts/eco_sessions.sh`); trial T7's passes stopped so once or twice
+  each and then routed clean. The slice's ECO and IR ECO still retry in
+  the same session.
+* Refill buffer B's 256 write data paths are clocked about 50 ps after
+  their launching registers at FF (its clock pin hangs on a buffer of its
+  own at the end of a 47 um feed net, whose wire delay does not shrink at
+  FF as the registers' cell delays do), and all lie within a few ps of
+  the 50 ps hold limit. A re-route moves them by up to 26 ps, so each ECO
+  pass found new bits short: the top's ECO now gives every memory input
+  within 20 ps a hold cell, which met hold on T7f (+3.1 ps), but the IR
+  ECO's second pass on T7 still left -4.5 ps (run `ir_eco`, section 8).
+  The memory's clock, not more hold cells, is the cause to fix.
+* The subtree balance could not bring the ungated registers by the
+  spine's south edge nearer than 25 to 47 ps after the mean: their tree
+  comes from buffers that the legalizer put east of the refill buffers,
+  and a stage up lands them later still or over the slew bound (run
+  `make_signoff`, section 12). The packers' gated subtrees meet the mean
+  within 10 ps, but spread up to 20 ps below it, which with a slice's
+  latest register sets the 128.6 ps of skew across the hierarchy.
+* The top's tightest setup paths are inputs into clock gate enables
+  (`mem_req_ready`, `mem_rsp_valid`), since a gate is clocked about 140 ps
+  before its registers; sign-off's port budgets count from a reference
+  10.7 ps later than the flow's extraction, which the ECO's 12 ps setup
+  margin covers.
 * Global placement does not follow a mirrored macro's pins: with refill
   buffer B mirrored, every cell on its data pins was placed west of it
   (trial T5). The memories therefore stand unmirrored.
-* The top's detailed route converges in six passes on guides without
-  detours (trial T6), but the spine's south-west column still holds the
+* The top's detailed route converges in six to eight passes on guides
+  without detours (trials T6 and T7), but the spine's south-west column still holds the
   south-west slice's 488 spine-side pins and both refill buffers' 1,042
   pins, and the ECO's new cells land there.
 * The top's clock stage repairs hold up to its cap of a tenth of the
@@ -276,8 +312,8 @@ layout runs or by reading, and are not resolved yet.
   with up to -58.1 ps left. Clocked a stage ahead, the memories left the
   repair within its cap (trial T3, run `make_signoff`, section 8).
 * The core reset synchronizer's registers and other late port registers
-  are moved up the tree at the clock stage; the top's port skew has been
-  read on that stage's placement parasitics only since then.
+  are moved up the tree at the clock stage, and sign-off read the top's
+  port skew at 25.9 ps on trial T7f.
 * The assertion added to the patch directory changes the synthesized
   top (26,843 to 27,518 cells with the same flip-flops), although
   assertions are removed before mapping.
@@ -297,9 +333,9 @@ layout runs or by reading, and are not resolved yet.
   `bist_enable`. Before, one decode of the BIST state drove all four
   memories' selects, and in trial T5 on commit 25ff954 (extraction before
   its ECO, run `make_signoff`, section 11) it set the worst setup paths at SS, -570.4 ps into refill
-  buffer B's write data and -264.2 ps into refill buffer A's. The change
-  has not been through layout yet, and nothing in the flow places the
-  copies by their memories, as the slice's copies showed.
+  buffer B's write data and -264.2 ps into refill buffer A's. Trials T6
+  and T7 have routed the copies; nothing in the flow places them by their
+  memories, as the slice's copies showed.
 * The patch directory's walker still reads the done bits through a
   256-way select, and `walk_want` reaches stage 3's stall and busy check.
   In the synthesized top it is the worst start to the done bits and the
