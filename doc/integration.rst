@@ -55,6 +55,10 @@ sources give most figures below:
   signoff of commit 55aa911 and judged by sign-off and the own checks
   without its ECO, which did not finish (run ``make_signoff``, section
   11). Where a row names T6, it replaces the top trial's figure.
+* Trial T7 is the top of commit e0c9d91 (the subtree balance at the clock
+  stage) on T6's placement, and T7f its database after the ECO passes of
+  commits 88d3bf8 to b44c147, judged by sign-off (run ``make_signoff``,
+  section 12). Where a row names T7 or T7f, it replaces T6's figure.
 
 Every figure names its run, and a figure from a trial will change with the
 next clean ``make signoff``.
@@ -600,15 +604,17 @@ them comes from a clean ``make signoff``.
      - Run
    * - Flat insertion, ``clk`` port to latest flip-flop
      - 595 ps
-     - 562.7 ps
-     - trial T6, ``make check-clock-tree`` (``make_signoff``, section 11)
+     - 548.9 ps
+     - trial T7, a copy of ``make check-clock-tree`` without its stop on
+       T7's 25 idle clock buffers (``make_signoff``, section 12)
    * - Flat skew within a slice
      - 80 ps
-     - 69.3 ps
+     - 69.2 ps
      - as above
    * - Flat skew across the hierarchy
      - 100 ps
-     - 153.1 ps (fails), inside the spine
+     - 128.6 ps (fails), a slice's latest register against a packer's
+       earliest (153.1 ps on T6)
      - as above
    * - Slice tree, mean latency
      - 250 ps
@@ -624,25 +630,27 @@ them comes from a clean ``make signoff``.
      - as above
    * - Slice pins against their target
      - within 10 ps
-     - 1.7 ps ahead with the HB1xp67_L column stage (10.7 ps with BUFx2_R in T6 itself)
-     - clock stage on trial T6's placement, commit 9507ee2 (``make_signoff``, section 11)
+     - +1.3 to +8.2 ps, 6.9 ps between the pins
+     - trial T7's routed top, the flow's extraction at SS (``make_signoff``, section 12)
    * - Spine registers, min, mean and max
      -
-     - 483.5, 515.5 and 560.9 ps
-     - as above
+     - 512.5, 536.2 and 578.5 ps (spread 66.0 ps; T6 109.9 ps)
+     - trial T7's clock stage, placement parasitics
    * - ``reg_clk`` registers, mean and spread
      -
      - 99.0 ps and 5.5 ps
      - as above, the stage's arrival report
    * - Port skew of the top
      - 47.15 ps
-     - 44.1 ps (``core_reset_n``), clock-pin slew 51.2 ps at TT
-     - trial T6 without its ECO, sign-off (``make_signoff``, section 11)
+     - 25.9 ps; clock-pin slew 55.9 ps at TT (60 ps limit), latency 454.9 ps and skew 77.6 ps at SS
+     - trial T7f, sign-off (``make_signoff``, section 12)
 
-The clock-stage figures use placement parasitics. The skew across the
-hierarchy and the top's port skew are both set by the core reset
-synchronizer's registers (``u_core_reset``), which are clocked about 60 ps
-after the spine's mean. Flat insertion with a slice tree near its 250 ps
+The clock-stage figures use placement parasitics. The clock stage
+balances each clock gate's and split buffer's subtree to within 10 ps of
+the spine's mean where it can (run ``make_signoff``, section 12); the
+ungated registers by the spine's south edge stay 25 to 47 ps late, and
+the packers' gated subtrees spread up to 20 ps below the mean, which with
+a slice's latest register sets the skew across the hierarchy. Flat insertion with a slice tree near its 250 ps
 target has been read on this trial only. The last clean
 ``make signoff`` read 778.3 ps insertion, 379.2 ps skew across the
 hierarchy and 245.0 ps within a slice (run ``make_signoff``, section 5).
@@ -968,17 +976,22 @@ views of both levels rest on typical macro timing.
 
 The following points are open.
 
-* The design is not signed off, and the present flow has run only in
-  trials. The slice of the present flow has not been through a clean
-  ``make signoff``. Trial r4 failed only on pending items whose failures
-  had gone and on the recorded figures of the last run.
-* Trial T6 without its ECO misses setup by 33.6 ps at SS on 256
-  endpoints and hold by 20.7 ps at FF, and 63 pins exceed the slew limit
-  at SS. Its route and DRC are clean. The ECO that repairs these stopped
-  on a pin without an access point (run ``make_signoff``, section 11).
-* The skew across the hierarchy is 153.1 ps against 100 ps in trial T6,
-  between a late spine register (``drain_slot[0]``) and an early memory
-  request register. The port skew is met (44.1 ps).
+* The design is not signed off. The slice is signed off in every clean
+  ``make signoff`` since commit db26720 (the last of commit 98dae31, run
+  ``make_signoff``, section 12). The top's best database is a trial, T7f,
+  which sign-off failed only on pending rows that nothing failed under and
+  on ``record`` (setup +12.7 ps at SS, hold +3.1 ps at FF, LVS and DRC
+  clean); no top of the present flow has come from a clean run yet.
+* The skew across the hierarchy is 128.6 ps against 100 ps on trial T7,
+  between a slice's latest register and the earliest register of a
+  packer's gated subtree. The port skew is met (25.9 ps on T7f).
+* Refill buffer B's write data paths sit within a few ps of their 50 ps
+  hold limit at FF, with the memory clocked about 50 ps after the
+  launching registers; the ECO's hold cells met hold on T7f, but the IR
+  ECO on T7 left -4.5 ps (run ``ir_eco``, section 8).
+* The top's IR ECO routed clean on trial T7 but moved the flow's map only
+  from 2.14% to 2.12% on VDD; the hot regions at the spine's centre have
+  no free track for a strap, so the 1.80% goal is not expected from it.
 * Flat timing of the trial misses func setup by 18.5 ps at SS (in the
   slice, at a leaf clock gate's enable) and hold by 14.8 ps at FF (run
   ``top_clock_trunk``, section 7).
