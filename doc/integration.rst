@@ -783,8 +783,8 @@ fakeram views, which have a typical corner only, and on fixed macro powers
      - ``sor_slice_eco``, sign-off ir (``ir_eco``, section 7)
    * - Top static drop, worst rail
      - 2.0% (ECO goal 1.80%)
-     - 1.88% (11.84 mV)
-     - trial T6 without its ECO, sign-off ir (``make_signoff``, section 11)
+     - 1.88% (11.84 mV); the IR ECO on trial T7 moved the flow's map from 2.14% to 2.12%, not judged by sign-off
+     - trial T7f, sign-off ir (``make_signoff``, section 12); ``ir_eco``, section 8
    * - Slice power
      -
      - 30.2 mW
