@@ -203,3 +203,8 @@ make_signoff,sor_top,trial_t7f_eco_pass6_b44c147,12.3,0.0,3.1,,0,
 make_signoff,sor_top,trial_t7f_signoff_b44c147,12.7,0.0,3.1,,0,6672.0
 ir_eco,sor_top,trial_t7_ir_eco_pass1,9.7,,-5.2,,0,
 ir_eco,sor_top,trial_t7_ir_eco_pass2,12.4,,-4.5,,0,
+make_signoff,sor_slice,signoff_fresh_98dae31,3.2,0,5.7,,0,3848.9
+make_signoff,sor_top,tenth_run_clock_98dae31,-4.7,,-0.1,,,
+make_signoff,sor_top,tenth_run_route_guides_98dae31,-4.2,,-15.5,0,,
+make_signoff,sor_top,tenth_run_eco_pass2_98dae31,1.0,,-4.6,,0,
+make_signoff,sor_top,tenth_run_signoff_partial_98dae31,,,-4.6,,1,
