@@ -28,8 +28,9 @@ Release 1.0 has not been made, and the design is not signed off.
   under (removed since) and on `record`, which compares a trial with the
   last recorded run: setup +12.7 ps at SS, hold +3.1 ps at FF, clock-pin
   slew 55.9 ps at TT, port skew 25.9 ps, LVS and DRC clean, 1.88% worst
-  static drop. A top from a clean `make signoff` of the present flow has
-  not been judged yet.
+  static drop. The top of the tenth clean `make signoff` (commit
+  98dae31) missed hold by 4.6 ps at refill buffer B and held the port
+  buffer overlap that commit b44c147 has fixed since.
 * **Top IR ECO**: routed clean for the first time on trial T7, but not
   judged by sign-off; the flow's own map moved from 2.14% to 2.12% on VDD,
   since 29 of its 38 hot regions, at the spine's centre, had no free
@@ -95,7 +96,13 @@ identical to that of commit db26720: setup +3.2 ps at SS, hold +5.7 ps
 at FF, mean clock latency 248.9 ps with 41.9 ps of skew at SS, port skew
 19.7 ps, clock-pin slew 32.3 ps at TT, no pin over the slew limit and
 0.22% worst static drop (0.19% after the IR ECO, with setup +4.3 ps and
-hold +2.6 ps). Its top was still in its ECO when this README was written.
+hold +2.6 ps). Its top built to GDS and met setup, but sign-off found hold 4.6 ps
+short at FF on one write data pin of refill buffer B, and an upsized port
+buffer overlapping its neighbour (a short between `vin2_ready` and
+`vin3_data[103]` in placement, routing and LVS), the same overlap as in
+trial T7e; commit b44c147, after the run's commit, legalizes such
+buffers. The run's other checks, own checks and top IR ECO had not ended
+when this README was written.
 
 The top's last misses had three causes, each fixed at the clock stage or
 in the ECO and judged on trial T7, the top of the present clock stage on
