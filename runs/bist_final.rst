@@ -336,12 +336,43 @@ macro was still marched:
     expected BIST register    0ffff002
     PASS
 
-6 Not checked
+6 Run on trial T7f
+==================
+
+``make own-sim-checks`` ran on the sign-off netlists of trial T7f (the
+top of commit e0c9d91 after its six ECO passes, with memory hold cells
+and the port buffer legalized, run ``make_signoff``, section 12) and the
+slice of the make signoff of commit bebe387, whose layout is that of the
+later runs. This is the first ECO'd top through the check. Every step
+passed: the scan shift of all 49 chains (21,346 flip-flops, longest 516)
+in Verilator and Icarus, the four-state reset check on the RTL and the
+netlists, and the BIST march:
+
+::
+
+    BIST windows              35: 29 done, 6 refused or reset
+    bench                     BENCH PASS
+    macro refill buffer B  bit 31  rows 64   marched in 29 of 29 runs  writes 5-5  reads 5-5  pin reads 35-37  repeated writes 1  fail bit set in 0  PASS
+    macros                    20
+    expected BIST register    00000006
+    PASS
+    planted fault             tests/faults/bank_stuck_bit.patch (modules fakeram_256x128)
+    bench                     BENCH FAIL BIST register reads 0ffff002 after the run, expected done and pass (test bist, seed 10, cycle 2752, 2595.427 ns)
+    expected BIST register    0ffff002
+    PASS
+
+All 20 macros were marched in each of the 29 runs, and with the planted
+stuck bit the 16 banks' fail bits were set and every macro still marched.
+T7f is a trial; the tenth make signoff's top (section 12 of that record)
+did not reach its own checks before this record was written, and no top
+IR ECO netlist has been through the check.
+
+7 Not checked
 =============
 
-* The top's netlists are routed trials without their ECO (the trial of
-  section 2 and trial T6). Neither an ECO'd top nor the netlists of a
-  present ``make signoff`` have been through the check.
+* The top's netlists are trials: without their ECO (section 2 and trial
+  T6) and with it (trial T7f). The netlists of a present ``make signoff``
+  and of the IR ECOs have not been through the check.
 * At the top's shorter macros a march read and a read of an aliased row
   look the same at the pins, so a missing march read there would be hidden
   by the aliased reads. The compare itself is left to ``BIST``.
