@@ -36,10 +36,11 @@ Release 1.0 has not been made, and the design is not signed off.
   since 29 of its 38 hot regions, at the spine's centre, had no free
   track for a strap (run `ir_eco`, section 8). The 1.80% goal is not
   expected from it.
-* **Own checks**: the flat skew across the hierarchy misses (128.6 ps
-  against 100 on trial T7, read by a copy of `make check-clock-tree`,
-  since T7's idle clock buffers stop the check itself); flat timing has
-  not run on a top of the present clock stage.
+* **Own checks**: on trial T7f the scan shift, reset and BIST march
+  checks pass (run `bist_final`, section 6); the flat skew across the
+  hierarchy misses (128.6 ps against 100 on trial T7, read by a copy of
+  `make check-clock-tree`, since T7's idle clock buffers stop the check
+  itself); flat timing has not run on a top of the present clock stage.
 * **Hand-off**: `make handoff` builds the views listed under Hand-off
   views; the slice's were last built from its IR ECO database (run
   `handoff_views`, section 7); the top's have not been built from a
@@ -390,9 +391,9 @@ layout runs or by reading, and are not resolved yet.
   patch needs its own directory event and the event link has two credits.
 * The bench alone cannot see whether a BIST run marched every macro.
   `make check-bist-final` counts the march at each macro's pins and has
-  shown it for every run on slice r4 and the top's routed trial without
-  its ECO, but not yet on an ECO'd top or a present `make signoff` (run
-  `bist_final`). At the top's shorter macros a march read cannot be told
+  shown it for every run on slice r4, the top's routed trial without its
+  ECO and trial T7f's ECO'd top (run `bist_final`, section 6), but not
+  yet on a present `make signoff` or an IR ECO's netlists. At the top's shorter macros a march read cannot be told
   from a read of an aliased row, and the check runs in two states from
   one start.
 * The scan shift check proves chain order and polarity at zero delay, and
