@@ -207,4 +207,4 @@ make_signoff,sor_slice,signoff_fresh_98dae31,3.2,0,5.7,,0,3848.9
 make_signoff,sor_top,tenth_run_clock_98dae31,-4.7,,-0.1,,,
 make_signoff,sor_top,tenth_run_route_guides_98dae31,-4.2,,-15.5,0,,
 make_signoff,sor_top,tenth_run_eco_pass2_98dae31,1.0,,-4.6,,0,
-make_signoff,sor_top,tenth_run_signoff_partial_98dae31,,,-4.6,,1,
+make_signoff,sor_top,tenth_run_signoff_98dae31,1.0,,-4.6,,6,6663.8

@@ -102,8 +102,12 @@ short at FF on one write data pin of refill buffer B, and an upsized port
 buffer overlapping its neighbour (a short between `vin2_ready` and
 `vin3_data[103]` in placement, routing and LVS), the same overlap as in
 trial T7e; commit b44c147, after the run's commit, legalizes such
-buffers. The run's other checks, own checks and top IR ECO had not ended
-when this README was written.
+buffers. Sign-off: `SIGNOFF FAIL sor_top`, 22 passed; placement, routing, DRC
+and LVS failed on that overlap, electrical and levels on pending rows
+that nothing failed under, and slack was open (setup +1.0 ps, hold
+-4.6 ps); port skew 24.1 ps, skew 74.1 ps, clock-pin slew 54.6 ps at TT,
+1.88% drop. Its own checks and top IR ECO had not ended when this README
+was written.
 
 The top's last misses had three causes, each fixed at the clock stage or
 in the ECO and judged on trial T7, the top of the present clock stage on
