@@ -208,3 +208,4 @@ make_signoff,sor_top,tenth_run_clock_98dae31,-4.7,,-0.1,,,
 make_signoff,sor_top,tenth_run_route_guides_98dae31,-4.2,,-15.5,0,,
 make_signoff,sor_top,tenth_run_eco_pass2_98dae31,1.0,,-4.6,,0,
 make_signoff,sor_top,tenth_run_signoff_98dae31,1.0,,-4.6,,6,6663.8
+make_signoff,design,tenth_run_flat_timing_98dae31,-22.3,-279.8,-4.6,,,

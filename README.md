@@ -36,11 +36,13 @@ Release 1.0 has not been made, and the design is not signed off.
   since 29 of its 38 hot regions, at the spine's centre, had no free
   track for a strap (run `ir_eco`, section 8). The 1.80% goal is not
   expected from it.
-* **Own checks**: on trial T7f the scan shift, reset and BIST march
-  checks pass (run `bist_final`, section 6); the flat skew across the
-  hierarchy misses (128.6 ps against 100 on trial T7, read by a copy of
-  `make check-clock-tree`, since T7's idle clock buffers stop the check
-  itself); flat timing has not run on a top of the present clock stage.
+* **Own checks**: on the tenth run's netlists flat insertion (550.6 ps)
+  and skew within a slice (69.2 ps) are met, skew across the hierarchy
+  misses (125.1 ps against 100), and flat timing misses setup by 22.3 ps
+  on vin inputs through the top's delay-cell port buffers and the slice's
+  input hold cells, and hold by 4.6 ps at refill buffer B; on trial T7f
+  the scan shift, reset and BIST march checks pass (run `bist_final`,
+  section 6).
 * **Hand-off**: `make handoff` builds the views listed under Hand-off
   views; the slice's were last built from its IR ECO database (run
   `handoff_views`, section 7); the top's have not been built from a
@@ -74,8 +76,8 @@ figure names the run or report that made it.
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
 | Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 41.9 ps skew (387.0 and 188.9 ps at eda152b) | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), `make signoff` of commit db26720, run `make_signoff`, section 6 |
 | Top clock tree | slice pins matched within 10 ps | +1.3 to +8.2 ps from target, 6.9 ps between the pins, on trial T7's routed top (flow's extraction, SS); 118.9 to 197.0 ps late at eda152b | a script on T7's final database, run `make_signoff`, section 12 |
-| Insertion delay, flat | at most 595 ps | 548.9 ps on trial T7 (a copy of the check without its stop on idle buffers; 562.7 ps on T6, 778.3 ps at eda152b) | `checks/clock_tree.tcl` on T7's sign-off netlists and parasitics, run `make_signoff`, section 12 |
-| Skew, flat | 100 ps, 80 ps in a slice | 128.6 ps across the hierarchy (slice's latest register to a packer's earliest), 69.2 ps in a slice; 153.1 ps on T6, 379.2 and 245.0 ps at eda152b | as above |
+| Insertion delay, flat | at most 595 ps | 550.6 ps (562.7 ps on trial T6, 778.3 ps at eda152b) | `make check-clock-tree` on the tenth run's sign-off netlists and parasitics, run `make_signoff`, section 12 |
+| Skew, flat | 100 ps, 80 ps in a slice | 125.1 ps across the hierarchy (a slice's latest register to a packer's earliest), 69.2 ps in a slice; 153.1 ps on T6, 379.2 and 245.0 ps at eda152b | as above |
 | Cells, all levels | about 110,000 | 114,431 | sign-off `all_levels_cells`, trial T7f, run `make_signoff`, section 12 |
 | Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commits 55aa911 and c3ea59c (run `make_signoff`, section 11) and 98dae31 (section 12); `sor_slice_eco` in the same runs |
 | Top routed setup and hold | 0 ps | +12.7 ps at SS, +3.1 ps at FF (-63.7 and -78.8 ps at eda152b) | sign-off slack, trial T7f, run `make_signoff`, section 12 |
