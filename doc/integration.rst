@@ -992,9 +992,11 @@ The following points are open.
 * The top's IR ECO routed clean on trial T7 but moved the flow's map only
   from 2.14% to 2.12% on VDD; the hot regions at the spine's centre have
   no free track for a strap, so the 1.80% goal is not expected from it.
-* Flat timing of the trial misses func setup by 18.5 ps at SS (in the
-  slice, at a leaf clock gate's enable) and hold by 14.8 ps at FF (run
-  ``top_clock_trunk``, section 7).
+* Flat timing of the tenth make signoff misses func setup by 22.3 ps at
+  SS on the vin inputs, through the top's HB3xp67 port buffers and the
+  slice's input hold cells, and hold by 4.6 ps at FF at refill buffer B
+  (run ``make_signoff``, section 12). The vin budgets at the slice pins
+  do not leave room for both levels' delay cells.
 * The committed clock stage routes the clock on M6 and M7. Its global
   route put the latest spine register at 598.0 ps, over the 595 ps limit,
   and no top with it has been routed (run ``top_clock_trunk``, sections 5

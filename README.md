@@ -309,6 +309,10 @@ layout runs or by reading, and are not resolved yet.
   `make_signoff`, section 12). The packers' gated subtrees meet the mean
   within 10 ps, but spread up to 20 ps below it, which with a slice's
   latest register sets the 128.6 ps of skew across the hierarchy.
+* Flat, the vin inputs miss setup by 22.3 ps at SS in the tenth run:
+  the top's port buffers on them are HB3xp67 delay cells (139.7 ps) and
+  the slice's input hold cells add 176.2 ps more, while each level's own
+  timing sees only its share (run `make_signoff`, section 12).
 * The top's tightest setup paths are inputs into clock gate enables
   (`mem_req_ready`, `mem_rsp_valid`), since a gate is clocked about 140 ps
   before its registers; sign-off's port budgets count from a reference
