@@ -34,16 +34,16 @@ sor_slice_eco,wire_length_um,348398
 sor_top,bench_cycles,17777
 sor_top,bench_patch_drain_cycles,32
 sor_top,bench_patch_gap_cycles,0
-sor_top,cell_area_um2,6323.58
+sor_top,cell_area_um2,6663.85
 sor_top,core_area_um2,92447.9
 sor_top,die_area_um2,93834.3
 sor_top,excepted_endpoints,484
 sor_top,exceptions,16
-sor_top,hold_slack_ns,-0.080278
+sor_top,hold_slack_ns,-0.004619
 sor_top,max_delays_ns,0.943
 sor_top,period_ns,0.943
-sor_top,power_mw,166.369
-sor_top,setup_slack_ns,-0.064105
-sor_top,synth_cells,29133
-sor_top,timed_endpoints,38200
-sor_top,wire_length_um,519523
+sor_top,power_mw,159.163
+sor_top,setup_slack_ns,0.000966
+sor_top,synth_cells,28472
+sor_top,timed_endpoints,38328
+sor_top,wire_length_um,510337
