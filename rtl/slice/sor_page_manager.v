@@ -38,7 +38,8 @@ module sor_page_manager (
 
   input  [6:0] low_water,
   output       below_low_water,
-  output       all_free
+  output       all_free,
+  output       no_page
 );
 
   reg  [63:0]  free_pages;
@@ -136,6 +137,7 @@ module sor_page_manager (
 
   assign below_low_water = below_reg;
   assign all_free = (free_count == 7'd64) & ~taken_reg;
+  assign no_page = ~any_free;
 
   // Next-page links
   generate

@@ -219,6 +219,16 @@ module sor_slice #(
   wire         write_pending1;
   wire [5:0]   write_slot1;
 
+  wire         no_slot;
+  wire         no_spare_slot;
+  wire         no_page;
+  wire         slot_filling;
+  wire [RESIDENT_PATCHES-1:0]   open_slots;
+  wire [RESIDENT_PATCHES-1:0]   resident_slots;
+  wire [RESIDENT_PATCHES*8-1:0] slot_tags;
+  wire         short_slot0;
+  wire         short_slot1;
+
   wire         done_found;
   wire [5:0]   done_slot;
   wire [7:0]   done_tag;
@@ -560,7 +570,13 @@ module sor_slice #(
     .release_count      (release_count),
     .release_end        (release_slot_end),
     .release_end_slot   (release_slot_number),
-    .all_free           (slots_all_free)
+    .all_free           (slots_all_free),
+    .no_slot            (no_slot),
+    .no_spare_slot      (no_spare_slot),
+    .open_slots         (open_slots),
+    .resident_slots     (resident_slots),
+    .slot_tags          (slot_tags),
+    .filling            (slot_filling)
   );
 
   sor_page_manager u_pages (
@@ -594,7 +610,8 @@ module sor_slice #(
     .release_link_next (release_link_next),
     .low_water         (low_water_reg),
     .below_low_water   (below_low_water),
-    .all_free          (pages_all_free)
+    .all_free          (pages_all_free),
+    .no_page           (no_page)
   );
 
   sor_page_release u_release (
@@ -744,6 +761,10 @@ module sor_slice #(
     .below_low_water     (below_low_water),
     .wait_any            (wait_any_reg),
     .head_wait           (head_wait_reg),
+    .open_slots          (open_slots),
+    .resident_slots      (resident_slots),
+    .slot_tags           (slot_tags),
+    .slot_filling        (slot_filling),
     .slot_index          (spill_index),
     .slot_open           (spill_slot_open),
     .slot_complete       (spill_slot_complete),
@@ -861,14 +882,20 @@ module sor_slice #(
   // Spill triggers and status
   // ====================================================================
 
+  // Candidates are registered, so a stream also waits in the cycle after
+  // a grant. Only a wait with nothing free for it starts a spill; the
+  // last free slot is kept for the head.
+  assign short_slot0 = wait_slot0 & (slot_head0 ? no_slot : no_spare_slot);
+  assign short_slot1 = wait_slot1 & (slot_head1 ? no_slot : no_spare_slot);
+
   always @(posedge clk) begin
     if (clear) begin
       wait_any_reg <= 1'b0;
       head_wait_reg <= 1'b0;
       idle_reg <= 1'b0;
     end else begin
-      wait_any_reg <= wait_slot0 | wait_slot1 | wait_page0 | wait_page1;
-      head_wait_reg <= (wait_page0 & slot_head0) | (wait_page1 & slot_head1);
+      wait_any_reg <= short_slot0 | short_slot1 | ((wait_page0 | wait_page1) & no_page);
+      head_wait_reg <= no_page & ((wait_page0 & slot_head0) | (wait_page1 & slot_head1));
       idle_reg <= ~open0 & ~open1 & ~skid0_valid & ~skid1_valid & ~write_pending0 & ~write_pending1 & slots_all_free & pages_all_free & ~spill_busy & ~release_busy & ~drain_busy;
     end
   end

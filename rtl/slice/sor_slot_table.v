@@ -74,7 +74,13 @@ module sor_slot_table #(
   input        release_end,
   input  [5:0] release_end_slot,
 
-  output       all_free
+  output       all_free,
+  output       no_slot,
+  output       no_spare_slot,
+  output [RESIDENT_PATCHES-1:0]   open_slots,
+  output [RESIDENT_PATCHES-1:0]   resident_slots,
+  output [RESIDENT_PATCHES*8-1:0] slot_tags,
+  output       filling
 );
 
   localparam SLOTS = RESIDENT_PATCHES;
@@ -93,6 +99,8 @@ module sor_slot_table #(
   wire [SLOTS-1:0]   completed1;
   wire [SLOTS-1:0]   release_vector;
   wire [SLOTS-1:0]   discard_vector;
+  wire [SLOTS-1:0]   open_vector;
+  wire [SLOTS-1:0]   resident_vector;
   wire [SLOTS*3-1:0] states;
   wire [SLOTS*8-1:0] tags;
   wire [SLOTS*6-1:0] first_pages;
@@ -328,6 +336,8 @@ module sor_slot_table #(
       assign completed1[slot] = complete1_hit & (state == OPEN) & ~free_hit;
       assign release_vector[slot] = state == RELEASE;
       assign discard_vector[slot] = free_hit & (state == OPEN);
+      assign open_vector[slot] = state == OPEN;
+      assign resident_vector[slot] = state == RESIDENT;
       assign states[slot*3 +: 3] = state;
       assign tags[slot*8 +: 8] = tag;
       assign first_pages[slot*6 +: 6] = first_page;
@@ -337,6 +347,15 @@ module sor_slot_table #(
 
   assign discard = |discard_vector;
   assign all_free = &free_vector;
+
+  // Storage seen by the spill trigger and the victim check. A slot being
+  // filled still shows its old tag for one cycle.
+  assign no_slot = ~any_free;
+  assign no_spare_slot = ~two_free;
+  assign open_slots = open_vector;
+  assign resident_slots = resident_vector;
+  assign slot_tags = tags;
+  assign filling = fill0_valid | fill1_valid;
 
   // ====================================================================
   // DONE queue

@@ -14,6 +14,11 @@ module sor_spill_engine #(
   input          wait_any,
   input          head_wait,
 
+  input  [RESIDENT_PATCHES-1:0]   open_slots,
+  input  [RESIDENT_PATCHES-1:0]   resident_slots,
+  input  [RESIDENT_PATCHES*8-1:0] slot_tags,
+  input          slot_filling,
+
   output [5:0]   slot_index,
   input          slot_open,
   input          slot_complete,
@@ -93,6 +98,7 @@ module sor_spill_engine #(
 
   reg  [3:0]   state;
   reg  [5:0]   scan_index;
+  reg  [7:0]   scan_head;
   reg  [5:0]   victim_slot;
   reg  [7:0]   victim_tag;
   reg          refused_full;
@@ -143,6 +149,20 @@ module sor_spill_engine #(
   wire [7:0]   age;
   wire         sample_head;
   wire         needed;
+  wire [RESIDENT_PATCHES-1:0] is_head;
+  wire [RESIDENT_PATCHES-1:0] older;
+  wire [RESIDENT_PATCHES-1:0] later;
+  wire [7:0]   victim_age;
+  wire         victim_head;
+  wire         victim_open_now;
+  wire         victim_resident_now;
+  wire         head_present;
+  wire         open_other;
+  wire         resident_other;
+  wire         open_older;
+  wire         resident_later;
+  wire         head_first;
+  wire         victim_named;
   wire         victim_valid;
   wire         write_quiet;
   wire         frozen_state;
@@ -166,8 +186,9 @@ module sor_spill_engine #(
   // Victim scan
   // ====================================================================
 
-  // Age counts from the head, so the oldest patch has the smallest age
-  assign age = sample_tag - head_tag;
+  // Ages of one scan count from the head tag at its start. The head can
+  // move during the scan; the order of the patches left does not.
+  assign age = sample_tag - scan_head;
   assign sample_head = age == 8'd0;
   assign needed = below_low_water | wait_any;
 
@@ -232,7 +253,42 @@ module sor_spill_engine #(
     end
   end
 
-  assign request_valid = (state == REQUEST) & victim_ok;
+  // ====================================================================
+  // Victim order at the request
+  // ====================================================================
+
+  // The scan's choice can be overtaken while it runs (the victim becomes
+  // the head, completes, or an older patch opens), so the request is
+  // checked against every slot as it stands in the cycle it is sent.
+  assign victim_age = victim_tag - head_tag;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < RESIDENT_PATCHES; slot = slot + 1) begin : order
+      wire [7:0] slot_age;
+      assign slot_age = slot_tags[slot*8 +: 8] - head_tag;
+      assign is_head[slot] = slot_age == 8'd0;
+      assign older[slot] = slot_age < victim_age;
+      assign later[slot] = slot_age > victim_age;
+    end
+  endgenerate
+
+  assign victim_head = victim_age == 8'd0;
+  assign victim_open_now = slot_open & (slot_tag == victim_tag);
+  assign victim_resident_now = slot_resident & (slot_tag == victim_tag);
+  assign head_present = |((open_slots | resident_slots) & is_head);
+  assign open_other = |(open_slots & ~is_head);
+  assign resident_other = |(resident_slots & ~is_head);
+  assign open_older = |(open_slots & ~is_head & older);
+  assign resident_later = |(resident_slots & ~is_head & later);
+  assign head_first = refused_full & head_wait & head_present;
+
+  assign victim_named = ~slot_filling & (head_first     ? victim_head :
+                                         open_other     ? ~victim_head & victim_open_now & ~open_older :
+                                         resident_other ? ~victim_head & victim_resident_now & ~resident_later :
+                                                          victim_head & victim_open_now);
+
+  assign request_valid = (state == REQUEST) & victim_ok & victim_named;
   assign request_tag = victim_tag;
   assign request_slot = victim_slot;
   assign request_count = victim_count;
@@ -289,6 +345,7 @@ module sor_spill_engine #(
     if (clear) begin
       state <= IDLE;
       scan_index <= 6'd0;
+      scan_head <= 8'd0;
       victim_slot <= 6'd0;
       victim_tag <= 8'd0;
       refused_full <= 1'b0;
@@ -334,6 +391,7 @@ module sor_spill_engine #(
         IDLE: begin
           if (needed) begin
             scan_index <= 6'd0;
+            scan_head <= head_tag;
             oldest_valid <= 1'b0;
             latest_valid <= 1'b0;
             head_found <= 1'b0;
@@ -382,7 +440,7 @@ module sor_spill_engine #(
         end
 
         REQUEST: begin
-          if (~victim_ok)
+          if (~victim_ok | (~victim_named & ~slot_filling))
             state <= IDLE;
           else if (request_sent)
             state <= WAIT;

@@ -110,7 +110,9 @@ module sor_stream_ctrl (
   assign op_release = active & discarding & (restart | (in_order & last));
 
   assign op_fire = (op_write & write_ready) | ((op_close | op_release) & stage_ready);
-  assign wait_page = op_write & (index[3:0] == 4'd0) & ~page_grant;
+  // A held stream still counts as waiting for its page, so that a head
+  // chosen for its wait is still named when its request goes out
+  assign wait_page = vertex_valid & ((start & slot_grant) | (in_order & resident)) & (index[3:0] == 4'd0) & ~page_grant;
   assign op_kind = op_write ? OP_WRITE : (op_close ? OP_CLOSE : OP_RELEASE);
   assign op_slot = open_reg ? slot : slot_granted;
   assign op_index = index;
