@@ -96,10 +96,11 @@ setup time of its receiving register.
 2.3 Reset and test ports
 ------------------------
 
-``rst_n`` comes from the top's reset synchronizer and asserts
-asynchronously. Its input delay of 0 ps only names the clock that registers
-it. Its paths are bounded to one core period (943 ps) without a hold check,
-and the slice registers it twice before its synchronous clears. ``test_mode`` and ``scan_en`` are held at 0
+``rst_n`` comes from the top's reset synchronizer. It asserts the slice's
+own two-stage reset synchronizer asynchronously, and that synchronizer's
+output drives the synchronous clears. Its input delay of 0 ps only names the
+clock that registers it. Its paths are bounded to one core period (943 ps)
+without a hold check. ``test_mode`` and ``scan_en`` are held at 0
 by case analysis. The scan ports have 30% of the period (283 ps), as in
 shift mode.
 
@@ -108,7 +109,7 @@ shift mode.
 
 Every port, vertex, link and scan alike, has 30% of the 10 ns shift
 period (3000 ps) in and out. ``test_mode`` and ``scan_en`` are held at 1.
-``rst_n`` keeps its bound of 943 ps.
+``rst_n`` is bounded to one shift period (10 ns) without a hold check.
 
 4 Summary
 =========
@@ -141,6 +142,10 @@ them. Minimum delays are 0 ps throughout.
      - 3000
      - 3000
    * - ``rst_n``
-     - both
+     - func
      - bounded to 943 ps
+     -
+   * - ``rst_n``
+     - shift
+     - bounded to 10,000 ps
      -

@@ -508,7 +508,7 @@ a hold check, in both modes.
      - 1
      - south, west window, x 181.584 um in the trial
      - M7
-     - 5.0 ns, 10 ns in shift mode
+     - 5.0 ns or longer, 10 ns in shift mode
    * - ``rst_n``
      - in
      - 1
@@ -888,8 +888,9 @@ length returns its input inverted.
 =============
 
 BIST runs March C- on all 20 macros in parallel and is reached through the
-register port, a four-phase handshake on ``reg_clk`` of up to 12 cycles a
-normal access. The following table lists the steps.
+register port, a four-phase handshake on ``reg_clk``. An access, a BIST
+start included, takes up to 12 cycles of ``reg_clk``. The following table
+lists the steps.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,8 @@ register port and the reset ``reg_rst_n`` are synchronous to ``clk``.
    * - ``reg_clk``
      - in
      - 1
-     - Register port clock, 5.0 ns, asynchronous to ``clk``
+     - Register port clock, 5.0 ns or longer, asynchronous to ``clk``. It
+       may stop between accesses, but runs during an access and a reset
    * - ``reg_rst_n``
      - in
      - 1
@@ -255,7 +256,9 @@ The output has the following throughput and latency.
 The head patch counts as a directory hit when the patch directory shows it
 complete and on chip, in a slice or whole in a refill buffer. From that
 cycle its first beat is on ``cap_data`` within 10 cycles when nothing
-contends. The RTL holds this with an assertion. The 24-cycle figure above is
+contends. The RTL holds this with an assertion. A refilled head's first
+beat leaves within 12 cycles of the acceptance of its last line's response,
+when nothing contends. The 24-cycle figure above is
 the same rule seen from the ports, and includes the slice's write and the
 DONE event. With nothing in the way the path takes 19 cycles.
 
@@ -290,17 +293,19 @@ the slice's DONE events wait behind it.
 5.3 Storage
 -----------
 
-Each slice holds up to RESIDENT_PATCHES patches (32) and 1,024 vertices in
-64 pages of 16. A patch takes a slot and a page with its first vertex and
-another page every 16 vertices. The last free slot of a slice is kept for
-the head patch. Slot and pages return to the free lists as the patch drains.
+Each slice holds up to RESIDENT_PATCHES patches (32) and 1,024 vertices in 64
+pages of 16. A patch takes a slot and a page with its first vertex and another
+page every 16 vertices. The first vertex takes its slot before its page, so a
+patch whose first vertex waits for a page holds a slot. The last free slot of
+a slice is kept for the head patch. Slot and pages return to the free lists as
+the patch drains.
 
 5.4 Spill and refill
 --------------------
 
 A slice spills a patch when its free pages fall below the low-water mark
-(register ``LOW_WATER``) or when a vertex waits for a slot or a page. The
-victim is chosen in this order:
+(register ``LOW_WATER``) or when a vertex finds no free slot or page for it.
+The victim is chosen in this order:
 
 1. the head patch, if it is in this slice, waits for a page or slot, and
    the last spill request of this slice was refused for lack of a spill
@@ -335,7 +340,10 @@ and buffer B with the rest. A buffer is written whole before it is drained,
 and then drains one line a cycle. The refill buffers serve only the head
 and the next patch, in tag order, so the free buffer prefetches the next
 patch while the head drains, and a later patch never holds a buffer that
-the head needs. A spill slot and its directory entry are kept until the
+the head needs. The head and the next patch are counted here as the top's
+drain counts them, which runs ahead of ``cap_data`` by the output queue and
+passes over the patches that it reads from their slices. A spill slot and
+its directory entry are kept until the
 patch has left the capture port. A patch of more
 than 128 vertices starts to drain only when both buffers are full, so it
 too leaves without a gap.
@@ -398,7 +406,8 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``cfg_ack``. A new request may start in the next cycle.
 
 The address, data and direction are held until ``cfg_ack`` has fallen. An
-access takes up to 12 cycles of ``reg_clk`` from request to acknowledge,
+access, a BIST start included, takes up to 12 cycles of ``reg_clk`` from
+request to acknowledge,
 because it crosses into the core domain and back. ``cfg_rdata`` is 0 for a
 write and for a failed access.
 
@@ -426,7 +435,9 @@ reset by ``rst_n``.
      - ``SPILL_BASE``
      - RW
      - 0
-     - [31:14] base of the spill region in lines; [13:0] read 0
+     - [31:14] base of the spill region in lines; [13:0] read 0. A spilled
+       patch is written and read back at the value in force at its spill
+       grant
    * - 0x02
      - ``LOW_WATER``
      - RW
@@ -447,8 +458,8 @@ reset by ``rst_n``.
      - ``BIST``
      - RW
      - 0
-     - Write [0] = 1 starts BIST. Read: [0] running, [1] done, [2] pass,
-       [31:12] failing macros (section 9)
+     - Write [0] = 1 starts BIST. A write of [0] = 0 has no effect. Read:
+       [0] running, [1] done, [2] pass, [31:12] failing macros (section 9)
    * - 0x06
      - ``PATCH_COUNT``
      - RO
@@ -463,6 +474,12 @@ reset by ``rst_n``.
 ``STATUS``[0] (idle) is 1 when no patch is resident, open, spilled or being
 output, and every buffer is empty.
 
+A patch counts in ``PATCH_COUNT``, and the head tag of ``STATUS`` moves,
+within 2 cycles of the transfer of its last beat on ``cap_data``. A spilled
+patch counts in ``SPILL_COUNT`` when the memory accepts the line that holds
+its last vertex. A read returns the values of the cycle in which the core
+takes the access.
+
 6.3 Errors
 ----------
 
@@ -473,6 +490,9 @@ An access completes with ``cfg_err`` high and no effect in these cases:
 * the address is not in the table;
 * a write to a read-only register;
 * a BIST start that is refused (section 9).
+
+An access in flight when ``rst_n`` falls completes with or without
+``cfg_err``, and the reset clears its effect.
 
 7 Resets
 ========
@@ -496,7 +516,9 @@ While ``rst_n`` is low, ``vinN_ready``, ``cap_valid``, ``mem_req_valid`` and
 ``mem_rsp_ready`` are low, from the falling edge of ``rst_n`` without waiting
 for a clock. No vertex, capture or memory transfer takes place, and a
 register access completes with ``cfg_err``. After ``rst_n`` rises, the ports
-become ready within 8 cycles. A transfer offered in the first cycle after
+become ready within 8 cycles. An access that starts less than 4 cycles of
+``reg_clk`` after ``rst_n`` rises can still complete with ``cfg_err`` and no
+effect. A transfer offered in the first cycle after
 the reset ends is held until ready and then taken.
 
 A reset of ``rst_n`` alone clears all reorder state, the registers and the
@@ -504,10 +526,12 @@ head tag. Vertices and patches held before the reset are lost. The register
 port keeps working and completes accesses with ``cfg_err`` until the core is
 out of reset.
 
-A reset of ``reg_rst_n`` alone clears the register port front end.
-``cfg_ack`` goes low and stays low until ``reg_rst_n`` has been released. A
-write whose request had reached the core domain before the reset may or may
-not take effect. The core and every other port carry on without a break.
+A reset of ``reg_rst_n`` alone clears the register port front end. ``cfg_ack``
+goes low and stays low until ``reg_rst_n`` has been released. A write whose
+request had reached the core domain before the reset may or may not take
+effect. A request raised in the first cycle after ``reg_rst_n`` rises
+completes normally within 14 cycles of ``reg_clk``. The core and every other
+port carry on without a break.
 
 8 Protocol errors
 =================
@@ -553,14 +577,15 @@ for the tag to come round. A reset of ``rst_n`` clears such a patch.
 
 BIST runs a March C- test on all twenty macros in parallel. Writing 1 to
 ``BIST``[0] requests a start. The block first holds every vertex port not
-ready and lets the links between slices and top settle, then checks that
-the core is idle. If it is, BIST starts and the access completes without
-error. Otherwise the ports are released and the access completes with
-``cfg_err``. While BIST runs, every vertex port is held not ready and no
+ready and lets the links between slices and top settle, then checks that the
+core is idle. If it is, BIST starts and the access completes without error.
+Otherwise the ports are released and the access completes with ``cfg_err``. A
+start while BIST runs is refused with ``cfg_err``. A start clears ``BIST``[1],
+[2] and [31:12]. While BIST runs, every vertex port is held not ready and no
 capture or memory transfer is started. When it ends, ``BIST``[1] (done) is
 set, [2] (pass) is set when no macro failed, and the reorder state is
-initialized as after a reset, except that the head tag, the registers and
-the counters keep their values. The vertex ports are then released.
+initialized as after a reset, except that the head tag, the registers and the
+counters keep their values. The vertex ports are then released.
 
 The failing-macro bits are numbered as follows.
 

@@ -200,7 +200,9 @@ ports.
    * - ``slice_idle``
      - out
      - 1
-     - No open patch, no slot in use, no spill, every buffer empty
+     - No open patch, no slot in use, no spill, every buffer empty. Rises
+       within RESIDENT_PATCHES + 8 cycles of the last drain beat or spilled
+       vertex, because a victim scan in progress holds it low
    * - ``err_index``
      - out
      - 2
@@ -230,7 +232,9 @@ Events
    every ``evt_credit`` pulse. DONE (tag, slot, count) is sent for a resident
    patch once its last vertex has been written to its bank. SPILL_REQ (tag,
    slot, count, complete) names the chosen victim. A slice has at most one
-   SPILL_REQ waiting for its answer.
+   SPILL_REQ waiting for its answer. The top takes a slice's next SPILL_REQ
+   from its queue only when that slice's spill packer is empty, so a GRANT
+   always finds every spill credit back; the slice may send it earlier.
 
 Commands
    The slice accepts a command in every cycle. GRANT, REFUSE_FULL and
@@ -239,6 +243,9 @@ Commands
    complete patch frees its slot and pages at once, and an open one has its
    later vertices accepted and dropped until its last, and then frees its
    slot. A FREE may answer the waiting SPILL_REQ in place of GRANT or REFUSE.
+   The top answers REFUSE_BUSY to every SPILL_REQ of a complete patch without
+   its own resident entry, also after a FREE for it; the slice ignores an
+   answer that matches no waiting request.
 
 Spill
    After a GRANT the slice sends the victim's vertices in index order: the
@@ -249,7 +256,10 @@ Spill
    restart. The slice holds a credit counter that resets to 4, sends a vertex
    only while it is above 0, and counts it up for every ``spill_credit``
    pulse. A slice has at most one patch in spill. The victim's pages are
-   freed as they are read out, and its slot when the readout ends.
+   freed as they are read out, and its slot when the readout ends. While the
+   victim's stream is held, its stream control takes no vertex from the skid
+   buffer, whose ready falls once it is full, so up to two more vertices are
+   taken at the port.
 
 BIST and quiesce
    ``bist_start`` is given only while the slice is idle and quiesced. The
@@ -344,7 +354,8 @@ which must not reach inside the design.
        (``active``). QUIET sends the request only once the registered freeze
        holds and the victim's write pipeline is empty (``victim_busy``).
      - Read, exercised in every run but ``latency``
-   * - 2, next SPILL_REQ only with every spill credit back
+   * - 2, next SPILL_REQ taken from the queue only with the slice's spill
+       packer empty
      - Not the slice, which may ask earlier. ``sor_event_arbiter`` keeps a
        SPILL_REQ in the slice's queue until the slice's packer is idle
        (``eligible``, ``packer_idle``), which means the last vertex taken,
@@ -353,8 +364,8 @@ which must not reach inside the design.
        patches.
      - Read only. The hold never engaged, because the victim scan takes at
        least 38 cycles from the end of one spill to the next request
-   * - 3, REFUSE_BUSY for a complete victim whose entry is empty or not its
-       own
+   * - 3, REFUSE_BUSY for every complete victim without its own resident
+       entry, also after a FREE for it
      - ``spill_gone`` in ``sor_patch_dir``, changed as described below
      - Read, reached once in ``spill`` (case ``busy_after_drain`` of the
        protocol model document, section 4)

@@ -91,15 +91,14 @@ two vertices, and the stream decides at each vertex whether it is the last.
 The capture port compares every vertex that leaves with what the stream
 sent, so the model carries a vertex as its tag, index and last mark.
 
-A slice takes a vertex in one step. The first vertex needs a slot and a
-page, the last free slot being kept for the head, and every later vertex a
-page. A slice raises SPILL_REQ when its free pages are below ``LOW_WATER``
-or a vertex waits for a slot or a page, and chooses the victim by the four
-rules of the interface specification (section 5.4). Events go to the top
-through a queue of two credits, commands come back one at a time, and the
-spilled vertices cross the spill link and packer with one credit. A granted
-victim is read out from its pages first and then passes through from its
-stream.
+A slice takes a vertex in one step. The first vertex needs a slot and a page,
+the last free slot being kept for the head, and every later vertex a page. A
+slice raises SPILL_REQ when its free pages are below ``LOW_WATER`` or a vertex
+finds no free slot or page for it, and chooses the victim by the four rules of
+the interface specification (section 5.4). Events go to the top through a
+queue of two credits, commands come back one at a time, and the spilled
+vertices cross the spill link and packer with one credit. A granted victim is
+read out from its pages first and then passes through from its stream.
 
 The top holds the patch directory as a table that changes at once, and the
 spill directory with its last free entry kept for the head. A spill entry
@@ -638,13 +637,14 @@ section 6.
        not ready.
      - ``victim_held``
    * - 2
-     - A slice sends its next SPILL_REQ only when the top has taken the last
-       vertex of its previous spill, so every spill credit is back.
+     - The top takes a slice's next SPILL_REQ from its queue only when that
+       slice's spill packer is empty, so a GRANT always finds every spill
+       credit back; the slice may send it earlier.
      - ``spill_drained``
    * - 3
-     - The top answers REFUSE_BUSY to a SPILL_REQ of a complete patch whose
-       entry is empty or belongs to another slice, because the patch has
-       already been drained.
+     - The top answers REFUSE_BUSY to every SPILL_REQ of a complete patch
+       without its own resident entry, also after a FREE for it; the slice
+       ignores an answer that matches no waiting request.
      - ``busy_after_drain``
    * - 4
      - The top answers REFUSE_BUSY to a SPILL_REQ of the head once it has

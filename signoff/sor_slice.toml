@@ -88,10 +88,11 @@ reason = "scan flip-flops are swapped in at the floorplan and chained after glob
 # ----------------------------------------------------------------------
 # Ports without a load
 # ----------------------------------------------------------------------
-# The slice has no asynchronous reset, reset bypass or clock mux: its
-# clock gates open on scan_en and its clears are synchronous. test_mode
-# reaches the slice so that both levels have the same test port group
-# (the plan's port groups), and nothing in the slice reads it.
+# The slice's only asynchronous reset is its reset synchronizer, cleared
+# by rst_n, and no reset bypass or clock mux reads test_mode. Its clock
+# gates open on scan_en. test_mode reaches the slice so that both levels
+# have the same test port group (the plan's port groups), and nothing in
+# the slice reads it.
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode"]
