@@ -381,11 +381,14 @@ which must not reach inside the design.
        slot. Rule 3 takes only RESIDENT slots (``sample_resident``), which
        turn DRAINING at the first pop (``slot_start`` of
        ``sor_drain_engine``), and skips ``sample_head``. The scan counts
-       every age from the head tag at its start (``scan_head``).
-       ``victim_ok`` drops a victim that changed before its request, and
-       ``victim_named`` sends the request only in a cycle in which the four
-       rules, applied to every slot and the present head tag, name the
-       victim; otherwise the engine scans again. A head that waits
+       every age from the head tag at its start (``scan_head``). A patch
+       that opens, or whose DONE goes, in a slot that the scan has passed
+       and that beats the candidate of its rule sets ``open_overtaken`` or
+       ``resident_overtaken``. ``victim_ok`` drops a victim that changed
+       before its request, and ``victim_named`` sends the request only
+       while the victim still holds the state of its rule, is not the
+       present head (rules 2 and 3) and no later patch has overtaken it;
+       otherwise the engine scans again. A head that waits
        for a page holds its OPEN slot, because ``sor_stream_ctrl`` takes the
        slot before the page, and rule 4 names it (``head_found``,
        ``head_open``). The head no longer waits without a slot, because the

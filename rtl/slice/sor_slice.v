@@ -222,10 +222,6 @@ module sor_slice #(
   wire         no_slot;
   wire         no_spare_slot;
   wire         no_page;
-  wire         slot_filling;
-  wire [RESIDENT_PATCHES-1:0]   open_slots;
-  wire [RESIDENT_PATCHES-1:0]   resident_slots;
-  wire [RESIDENT_PATCHES*8-1:0] slot_tags;
   wire         short_slot0;
   wire         short_slot1;
 
@@ -572,11 +568,7 @@ module sor_slice #(
     .release_end_slot   (release_slot_number),
     .all_free           (slots_all_free),
     .no_slot            (no_slot),
-    .no_spare_slot      (no_spare_slot),
-    .open_slots         (open_slots),
-    .resident_slots     (resident_slots),
-    .slot_tags          (slot_tags),
-    .filling            (slot_filling)
+    .no_spare_slot      (no_spare_slot)
   );
 
   sor_page_manager u_pages (
@@ -761,10 +753,15 @@ module sor_slice #(
     .below_low_water     (below_low_water),
     .wait_any            (wait_any_reg),
     .head_wait           (head_wait_reg),
-    .open_slots          (open_slots),
-    .resident_slots      (resident_slots),
-    .slot_tags           (slot_tags),
-    .slot_filling        (slot_filling),
+    .alloc0              (slot_grant0),
+    .alloc0_slot         (slot_granted0),
+    .alloc0_tag          (slot_tag0),
+    .alloc1              (slot_grant1),
+    .alloc1_slot         (slot_granted1),
+    .alloc1_tag          (slot_tag1),
+    .done_sent           (done_sent),
+    .done_slot           (done_slot),
+    .done_tag            (done_tag),
     .slot_index          (spill_index),
     .slot_open           (spill_slot_open),
     .slot_complete       (spill_slot_complete),

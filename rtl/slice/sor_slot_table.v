@@ -76,11 +76,7 @@ module sor_slot_table #(
 
   output       all_free,
   output       no_slot,
-  output       no_spare_slot,
-  output [RESIDENT_PATCHES-1:0]   open_slots,
-  output [RESIDENT_PATCHES-1:0]   resident_slots,
-  output [RESIDENT_PATCHES*8-1:0] slot_tags,
-  output       filling
+  output       no_spare_slot
 );
 
   localparam SLOTS = RESIDENT_PATCHES;
@@ -99,8 +95,6 @@ module sor_slot_table #(
   wire [SLOTS-1:0]   completed1;
   wire [SLOTS-1:0]   release_vector;
   wire [SLOTS-1:0]   discard_vector;
-  wire [SLOTS-1:0]   open_vector;
-  wire [SLOTS-1:0]   resident_vector;
   wire [SLOTS*3-1:0] states;
   wire [SLOTS*8-1:0] tags;
   wire [SLOTS*6-1:0] first_pages;
@@ -133,6 +127,7 @@ module sor_slot_table #(
   reg  [5:0]         fill1_slot;
   reg  [7:0]         fill1_tag;
   wire [2:0]         spill_state;
+  wire [7:0]         spill_stored_tag;
 
   // ====================================================================
   // Allocation
@@ -336,8 +331,6 @@ module sor_slot_table #(
       assign completed1[slot] = complete1_hit & (state == OPEN) & ~free_hit;
       assign release_vector[slot] = state == RELEASE;
       assign discard_vector[slot] = free_hit & (state == OPEN);
-      assign open_vector[slot] = state == OPEN;
-      assign resident_vector[slot] = state == RESIDENT;
       assign states[slot*3 +: 3] = state;
       assign tags[slot*8 +: 8] = tag;
       assign first_pages[slot*6 +: 6] = first_page;
@@ -348,14 +341,9 @@ module sor_slot_table #(
   assign discard = |discard_vector;
   assign all_free = &free_vector;
 
-  // Storage seen by the spill trigger and the victim check. A slot being
-  // filled still shows its old tag for one cycle.
+  // Free slots as the spill trigger sees them
   assign no_slot = ~any_free;
   assign no_spare_slot = ~two_free;
-  assign open_slots = open_vector;
-  assign resident_slots = resident_vector;
-  assign slot_tags = tags;
-  assign filling = fill0_valid | fill1_valid;
 
   // ====================================================================
   // DONE queue
@@ -493,8 +481,13 @@ module sor_slot_table #(
   ) u_spill_tag (
     .data     (tags),
     .index    (spill_index),
-    .selected (spill_tag)
+    .selected (spill_stored_tag)
   );
+
+  // A slot shows OPEN a cycle before its tag is written, so the spill
+  // engine reads the tag being filled
+  assign spill_tag = (fill1_valid & (fill1_slot == spill_index)) ? fill1_tag :
+                     (fill0_valid & (fill0_slot == spill_index)) ? fill0_tag : spill_stored_tag;
 
   sor_index_mux #(
     .WIDTH (9),

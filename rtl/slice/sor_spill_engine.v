@@ -14,10 +14,15 @@ module sor_spill_engine #(
   input          wait_any,
   input          head_wait,
 
-  input  [RESIDENT_PATCHES-1:0]   open_slots,
-  input  [RESIDENT_PATCHES-1:0]   resident_slots,
-  input  [RESIDENT_PATCHES*8-1:0] slot_tags,
-  input          slot_filling,
+  input          alloc0,
+  input  [5:0]   alloc0_slot,
+  input  [7:0]   alloc0_tag,
+  input          alloc1,
+  input  [5:0]   alloc1_slot,
+  input  [7:0]   alloc1_tag,
+  input          done_sent,
+  input  [5:0]   done_slot,
+  input  [7:0]   done_tag,
 
   output [5:0]   slot_index,
   input          slot_open,
@@ -93,12 +98,20 @@ module sor_spill_engine #(
   localparam [3:0] TAIL    = 4'd7;
   localparam [3:0] PASS    = 4'd8;
 
+  localparam [1:0] RULE_HEAD_WAIT = 2'd0;
+  localparam [1:0] RULE_OLDEST    = 2'd1;
+  localparam [1:0] RULE_LATEST    = 2'd2;
+  localparam [1:0] RULE_HEAD      = 2'd3;
+
   localparam [1:0] GRANT       = 2'd0;
   localparam [1:0] REFUSE_FULL = 2'd1;
 
   reg  [3:0]   state;
   reg  [5:0]   scan_index;
   reg  [7:0]   scan_head;
+  reg  [1:0]   victim_rule;
+  reg          open_overtaken;
+  reg          resident_overtaken;
   reg  [5:0]   victim_slot;
   reg  [7:0]   victim_tag;
   reg          refused_full;
@@ -149,18 +162,15 @@ module sor_spill_engine #(
   wire [7:0]   age;
   wire         sample_head;
   wire         needed;
-  wire [RESIDENT_PATCHES-1:0] is_head;
-  wire [RESIDENT_PATCHES-1:0] older;
-  wire [RESIDENT_PATCHES-1:0] later;
-  wire [7:0]   victim_age;
+  wire [7:0]   alloc0_age;
+  wire [7:0]   alloc1_age;
+  wire [7:0]   done_age;
+  wire         alloc0_beats;
+  wire         alloc1_beats;
+  wire         done_beats;
   wire         victim_head;
   wire         victim_open_now;
   wire         victim_resident_now;
-  wire         head_present;
-  wire         open_other;
-  wire         resident_other;
-  wire         open_older;
-  wire         resident_later;
   wire         head_first;
   wire         victim_named;
   wire         victim_valid;
@@ -187,7 +197,8 @@ module sor_spill_engine #(
   // ====================================================================
 
   // Ages of one scan count from the head tag at its start. The head can
-  // move during the scan; the order of the patches left does not.
+  // move during the scan, which leaves the order of the other patches
+  // as it was.
   assign age = sample_tag - scan_head;
   assign sample_head = age == 8'd0;
   assign needed = below_low_water | wait_any;
@@ -257,36 +268,31 @@ module sor_spill_engine #(
   // Victim order at the request
   // ====================================================================
 
-  // The scan's choice can be overtaken while it runs (the victim becomes
-  // the head, completes, or an older patch opens), so the request is
-  // checked against every slot as it stands in the cycle it is sent.
-  assign victim_age = victim_tag - head_tag;
+  // A patch that opens, or whose DONE goes, after the scan has passed its
+  // slot and that beats the candidate of its rule overtakes the choice.
+  // The request then goes only if the four rules still name the victim,
+  // else the engine scans again.
+  assign alloc0_age = alloc0_tag - scan_head;
+  assign alloc1_age = alloc1_tag - scan_head;
+  assign done_age = done_tag - scan_head;
 
-  genvar slot;
-  generate
-    for (slot = 0; slot < RESIDENT_PATCHES; slot = slot + 1) begin : order
-      wire [7:0] slot_age;
-      assign slot_age = slot_tags[slot*8 +: 8] - head_tag;
-      assign is_head[slot] = slot_age == 8'd0;
-      assign older[slot] = slot_age < victim_age;
-      assign later[slot] = slot_age > victim_age;
-    end
-  endgenerate
+  assign alloc0_beats = alloc0 & ((state == SCAN) ? (alloc0_slot <= scan_index) : (state != IDLE)) &
+                        (alloc0_age != 8'd0) & (~oldest_valid | (alloc0_age < oldest_age));
+  assign alloc1_beats = alloc1 & ((state == SCAN) ? (alloc1_slot <= scan_index) : (state != IDLE)) &
+                        (alloc1_age != 8'd0) & (~oldest_valid | (alloc1_age < oldest_age));
+  assign done_beats = done_sent & ((state == SCAN) ? (done_slot <= scan_index) : (state != IDLE)) &
+                      (done_age != 8'd0) & (~latest_valid | (done_age > latest_age));
 
-  assign victim_head = victim_age == 8'd0;
+  assign victim_head = victim_tag == head_tag;
   assign victim_open_now = slot_open & (slot_tag == victim_tag);
   assign victim_resident_now = slot_resident & (slot_tag == victim_tag);
-  assign head_present = |((open_slots | resident_slots) & is_head);
-  assign open_other = |(open_slots & ~is_head);
-  assign resident_other = |(resident_slots & ~is_head);
-  assign open_older = |(open_slots & ~is_head & older);
-  assign resident_later = |(resident_slots & ~is_head & later);
-  assign head_first = refused_full & head_wait & head_present;
+  assign head_first = refused_full & head_wait;
 
-  assign victim_named = ~slot_filling & (head_first     ? victim_head :
-                                         open_other     ? ~victim_head & victim_open_now & ~open_older :
-                                         resident_other ? ~victim_head & victim_resident_now & ~resident_later :
-                                                          victim_head & victim_open_now);
+  assign victim_named = (victim_rule == RULE_HEAD_WAIT) ? head_first & victim_head :
+                        head_first                      ? 1'b0 :
+                        (victim_rule == RULE_OLDEST)    ? ~open_overtaken & ~victim_head & victim_open_now :
+                        (victim_rule == RULE_LATEST)    ? ~open_overtaken & ~resident_overtaken & ~victim_head & victim_resident_now :
+                                                          ~open_overtaken & ~resident_overtaken & victim_head & victim_open_now;
 
   assign request_valid = (state == REQUEST) & victim_ok & victim_named;
   assign request_tag = victim_tag;
@@ -346,6 +352,9 @@ module sor_spill_engine #(
       state <= IDLE;
       scan_index <= 6'd0;
       scan_head <= 8'd0;
+      victim_rule <= RULE_OLDEST;
+      open_overtaken <= 1'b0;
+      resident_overtaken <= 1'b0;
       victim_slot <= 6'd0;
       victim_tag <= 8'd0;
       refused_full <= 1'b0;
@@ -387,11 +396,18 @@ module sor_spill_engine #(
         head_seen <= sample_tag;
       end
 
+      if (alloc0_beats | alloc1_beats)
+        open_overtaken <= 1'b1;
+      if (done_beats)
+        resident_overtaken <= 1'b1;
+
       case (state)
         IDLE: begin
           if (needed) begin
             scan_index <= 6'd0;
             scan_head <= head_tag;
+            open_overtaken <= 1'b0;
+            resident_overtaken <= 1'b0;
             oldest_valid <= 1'b0;
             latest_valid <= 1'b0;
             head_found <= 1'b0;
@@ -414,17 +430,21 @@ module sor_spill_engine #(
           end else if (refused_full & head_found & head_wait) begin
             victim_slot <= head_slot;
             victim_tag <= head_seen;
+            victim_rule <= RULE_HEAD_WAIT;
           end else if (oldest_valid) begin
             victim_slot <= oldest_slot;
             victim_tag <= oldest_tag;
+            victim_rule <= RULE_OLDEST;
           end else if (latest_valid) begin
             victim_slot <= latest_slot;
             victim_tag <= latest_tag;
+            victim_rule <= RULE_LATEST;
           end else if (head_found & head_open) begin
             // A complete head is left to drain, which frees its pages
             // sooner than a round trip through memory would
             victim_slot <= head_slot;
             victim_tag <= head_seen;
+            victim_rule <= RULE_HEAD;
           end else begin
             state <= IDLE;
           end
@@ -440,7 +460,7 @@ module sor_spill_engine #(
         end
 
         REQUEST: begin
-          if (~victim_ok | (~victim_named & ~slot_filling))
+          if (~victim_ok | ~victim_named)
             state <= IDLE;
           else if (request_sent)
             state <= WAIT;
