@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 THREADS ?= 4
 PYTHON  ?= python3
 
-.PHONY: all ci cases model bench bench-slice covers signoff pictures pictures-final
+.PHONY: all ci cases model bench bench-slice covers oracle signoff pictures pictures-final
 
 all: ci
 
@@ -31,6 +31,10 @@ bench-slice:
 # Bench runs with the model counterexample covers bound in (outside CI)
 covers:
 	scripts/covers.sh
+
+# Bench runs with the spill victim oracle bound in the slices
+oracle:
+	tests/oracle/victim_oracle.sh
 
 -include flow/flow.mk
 -include checks/timing.mk

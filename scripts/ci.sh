@@ -49,6 +49,7 @@ step function_slice signoff run signoff/sor_slice.toml -j "$threads" \
 # Top constraints on its synthesized netlist
 # ----------------------------------------------------------------------
 step synth_top make build/sor_top/synth.v THREADS="$threads"
+step oracle tests/oracle/victim_oracle.sh
 step early_top signoff run signoff/sor_top.toml -j "$threads" \
     --early build/sor_top/synth.v
 
