@@ -43,9 +43,16 @@ module sor_tb;
   localparam int STEP_HELD_REQUEST = 18;
   localparam int STEP_RESIDENT     = 19;
   localparam int STEP_CYCLES       = 20;
+  localparam int STEP_NAME         = 21;
+  localparam int STEP_MARK         = 22;
+  localparam int STEP_WAIT_SPILLS  = 23;
+  localparam int STEP_VICTIMS      = 24;
 
   localparam int FLAG_LATENCY  = 1;
   localparam int FLAG_PROTOCOL = 2;
+  localparam int FLAG_VICTIM   = 4;
+  localparam int FLAG_NO_SPILL = 8;
+  localparam int FLAG_RATE     = 16;
 
   localparam int MEMORY_HOLD  = 4;
   localparam int CAPTURE_HOLD = 4;
@@ -63,6 +70,17 @@ module sor_tb;
   localparam real         REG_PERIOD = 5.0;
   localparam int          BIST_LIMIT = 4096;
   localparam int          REG_LIMIT  = 12;
+
+  // Victim rules seen from the ports, in cycles
+  localparam int RESIDENT_PATCHES = 32;
+  localparam int SCAN_CYCLES      = 38;    // end of one spill to the next request, at least
+  localparam int OPEN_LAG         = 4;     // first vertex accepted to its slot
+  localparam int DONE_LAG         = 10;    // last vertex accepted to its DONE, none queued ahead
+  localparam int POP_EARLY        = 16;    // first pop ahead of the first beat
+  localparam int POP_AHEAD        = 16;    // patches ahead of a popped one that have not left
+  localparam int REQUEST_EARLY    = 6;     // SPILL_REQ ahead of line 0 of its victim
+  localparam int END_LAG          = 6;     // end of a spill in the slice to its last line
+  localparam int LEAVES           = 1024;
 
   // ====================================================================
   // Clocks, resets and ports
@@ -187,8 +205,9 @@ module sor_tb;
   // Failure report
   // ====================================================================
 
-  bit          failed = 1'b0;
-  int unsigned cycle  = 0;
+  bit          failed    = 1'b0;
+  int unsigned cycle     = 0;
+  string       case_name = "";
 
   task automatic fail(input string why);
     if (!failed) begin
@@ -197,6 +216,10 @@ module sor_tb;
     end
     $finish;
   endtask
+
+  function automatic string in_case(input string why);
+    return case_name == "" ? why : {"case ", case_name, ": ", why};
+  endfunction
 
   // ====================================================================
   // Case tables
@@ -326,6 +349,22 @@ module sor_tb;
   logic [7:0]   ready_seen   = '0;
   int           reset_pulses = 0;
 
+  // Patch history for the victim rules
+  int unsigned open_cycle   [256];
+  int unsigned close_cycle  [256];
+  int unsigned begin_cycle  [256];
+  int unsigned spill_cycle  [256];
+  int unsigned vertex_count [256];
+  int unsigned leave_cycle  [LEAVES];
+  int unsigned scan_floor   [4];
+  int          victims_judged   = 0;
+  int          victims_decisive = 0;
+
+  // Vertex rate
+  int          stall_allowance = 0;
+  int unsigned stalls [8];
+  int unsigned starts [8];
+
   // ====================================================================
   // Gates
   // ====================================================================
@@ -396,6 +435,7 @@ module sor_tb;
 
       patch_first_cycle = cycle;
       patch_low_cycle   = 0;
+      begin_cycle[tag]  = cycle;
       patch_spilled     = tag_spilled[tag];
       was_spilled[exp_ptr] = tag_spilled[tag];
       patches_total++;
@@ -445,6 +485,7 @@ module sor_tb;
         tag_spilled[tag] = 1'b0;
       end
       tag_left[tag] = 1'b1;
+      leave_cycle[patches_since_reset % LEAVES] = cycle;
       patches_since_reset++;
       previous_valid      = 1'b1;
       previous_spilled    = patch_spilled;
@@ -452,6 +493,154 @@ module sor_tb;
     end
     last_beat_cycle = cycle;
     exp_ptr++;
+  endtask
+
+  // ====================================================================
+  // Victim rules
+  // ====================================================================
+
+  function automatic logic [7:0] head_at(input int unsigned when);
+    int unsigned count;
+    count = patches_since_reset;
+    while (count > 0 && patches_since_reset - count < LEAVES && leave_cycle[(count - 1) % LEAVES] > when)
+      count--;
+    return count[7:0];
+  endfunction
+
+  // Pops go in tag order, and an incomplete patch stops them.
+  function automatic bit may_have_popped(input logic [7:0] tag);
+    logic [7:0] ahead;
+    ahead = patches_since_reset[7:0];
+    if (8'(tag - ahead) >= POP_AHEAD)
+      return 1'b0;
+    for (; ahead != tag; ahead++)
+      if (tag_left[ahead] || close_cycle[ahead] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Patches that the victim rules of a slice can name in one cycle. A patch
+  // whose slot, completion or first pop is not yet certain in that cycle
+  // counts both ways. Rule 1 is left out, because these phases keep spill
+  // entries free and no request is refused for want of one.
+  function automatic logic [255:0] rule_choice(input logic [1:0] slice, input logic [7:0] victim, input int unsigned when);
+    logic [255:0] incomplete;
+    logic [255:0] complete;
+    logic [255:0] named;
+    logic [7:0]   head;
+    logic [7:0]   tag;
+    int           age;
+    int           oldest;
+    int           latest;
+    bit           popped;
+    bit           placed;
+    bit           closed;
+    bit           done;
+
+    head       = head_at(when);
+    incomplete = '0;
+    complete   = '0;
+    named      = '0;
+    oldest     = 256;
+    latest     = -1;
+
+    // Candidates of rules 2 and 3
+    for (int number = 0; number < 256; number++) begin
+      tag = 8'(number);
+      if (tag_slice[tag] != slice || open_cycle[tag] == 0 || open_cycle[tag] > when || tag == head)
+        continue;
+      if (spill_cycle[tag] != 0 && tag != victim)
+        continue;
+      if (begin_cycle[tag] != 0 && begin_cycle[tag] <= when)
+        continue;
+      age        = int'(8'(tag - head));
+      placed     = open_cycle[tag] + OPEN_LAG <= when;
+      closed     = close_cycle[tag] != 0 && close_cycle[tag] <= when;
+      done       = closed && close_cycle[tag] + DONE_LAG <= when;
+      popped     = begin_cycle[tag] != 0 ? begin_cycle[tag] <= when + POP_EARLY : may_have_popped(tag);
+      if (!done) begin
+        incomplete[tag] = 1'b1;
+        if (placed && !closed && age < oldest)
+          oldest = age;
+      end
+      if (closed) begin
+        complete[tag] = 1'b1;
+        if (done && placed && !popped && age > latest)
+          latest = age;
+      end
+    end
+
+    // Rule 2, then rule 3 where rule 2 may find nothing, then rule 4
+    for (int number = 0; number < 256; number++) begin
+      tag = 8'(number);
+      age = int'(8'(tag - head));
+      if (incomplete[tag] && age <= oldest)
+        named[tag] = 1'b1;
+      if (oldest == 256 && complete[tag] && age >= latest)
+        named[tag] = 1'b1;
+    end
+    if (oldest == 256 && latest < 0 && tag_slice[head] == slice && open_cycle[head] != 0 && open_cycle[head] <= when
+        && (spill_cycle[head] == 0 || head == victim)
+        && !(close_cycle[head] != 0 && close_cycle[head] + DONE_LAG <= when))
+      named[head] = 1'b1;
+    return named;
+  endfunction
+
+  function automatic string tag_list(input logic [255:0] tags);
+    string text;
+    text = "";
+    for (int number = 0; number < 256; number++)
+      if (tags[number])
+        text = text == "" ? $sformatf("%0d", number) : $sformatf("%s or %0d", text, number);
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic string storage_held(input logic [1:0] slice);
+    int slots;
+    int pages;
+    slots = 0;
+    pages = 0;
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_slice[tag] == slice && open_cycle[tag] != 0 && !tag_left[tag] && spill_cycle[tag] == 0) begin
+        slots++;
+        pages += int'((vertex_count[tag] + 15) / 16);
+      end
+    return $sformatf("%0d of %0d slots and %0d of 64 pages held", slots, RESIDENT_PATCHES, pages);
+  endfunction
+
+  // The next choice of a slice starts its scan once the spill before it has
+  // ended, and that end can come no sooner than the victim's last vertex.
+  task automatic spill_ended(input logic [1:0] slice, input logic [7:0] tag);
+    int unsigned floor;
+    floor = cycle - END_LAG;
+    if (close_cycle[tag] > floor)
+      floor = close_cycle[tag];
+    if (floor > scan_floor[slice])
+      scan_floor[slice] = floor;
+  endtask
+
+  // The request left the slice at least SCAN_CYCLES after the end of the
+  // spill before it, or after a mark, and at least REQUEST_EARLY cycles before
+  // line 0 of its victim. Every cycle of that window is tried.
+  task automatic judge_victim(input logic [1:0] slice, input logic [7:0] tag);
+    logic [255:0] named;
+    int unsigned  from;
+    int unsigned  to;
+    to   = cycle - REQUEST_EARLY;
+    from = scan_floor[slice] + SCAN_CYCLES;
+    if (from > to)
+      from = scan_floor[slice] < to ? scan_floor[slice] : to;
+    named = '0;
+    for (int unsigned when = from; when <= to; when++)
+      named |= rule_choice(slice, tag, when);
+    victims_judged++;
+    if (!named[tag])
+      fail(in_case($sformatf("slice %0d wrote tag %0d to memory, the victim rules name tag %s (cycles %0d to %0d, head %0d to %0d)",
+                             slice, tag, tag_list(named), from, to, head_at(from), head_at(to))));
+    if ($countones(named) == 1)
+      victims_decisive++;
+    if (trace)
+      $display("%0d victim tag %0d of slice %0d, named %s over cycles %0d to %0d", cycle, tag, slice, tag_list(named), from, to);
   endtask
 
   // ====================================================================
@@ -510,10 +699,17 @@ module sor_tb;
         spill_start(low[71:64], protocol);
         spills_since_reset++;
         phase_spills++;
+        spill_cycle[low[71:64]] = cycle;
+        if ((phase_flags & FLAG_NO_SPILL) != 0)
+          fail(in_case($sformatf("slice %0d wrote tag %0d to memory, expected no spill (%s)", tag_slice[low[71:64]],
+                                 low[71:64], storage_held(tag_slice[low[71:64]]))));
+        if ((phase_flags & FLAG_VICTIM) != 0)
+          judge_victim(tag_slice[low[71:64]], low[71:64]);
       end
       if (low[80] || (high[79:72] == {number, 1'b1} && high[71:64] == low[71:64] && high[80])) begin
         slot_last[slot] = 1'b1;
         tag_written[low[71:64]] = 1'b1;
+        spill_ended(tag_slice[low[71:64]], low[71:64]);
       end
       memory_lines[line] = mem_req_data;
       line_written[line] = 1'b1;
@@ -609,6 +805,16 @@ module sor_tb;
         latency_bound   = phase_word(phase_now, 13);
         exp_ptr         = beat_start;
         phase_spills    = 0;
+        case_name       = "";
+        stall_allowance = phase_word(phase_now, 15);
+        victims_judged  = 0;
+        victims_decisive = 0;
+        for (int s = 0; s < 8; s++) begin
+          stalls[s] = 0;
+          starts[s] = 0;
+        end
+        for (int slice = 0; slice < 4; slice++)
+          scan_floor[slice] = cycle;
         previous_valid  = 1'b0;
         latency_checked = 0;
         latency_max     = 0;
@@ -673,12 +879,28 @@ module sor_tb;
 
     // Vertex streams
     for (int s = 0; s < 8; s++) begin
+      if ((phase_flags & FLAG_RATE) != 0 && phase_active && rst_n && vin_valid[s] && vin_ready[s] !== 1'b1) begin
+        stalls[s]++;
+        if (stalls[s] > starts[s] + 1 + stall_allowance)
+          fail(in_case($sformatf("stream %0d held not ready for %0d cycles over %0d patch starts, at most %0d allowed, tag %0d index %0d waiting",
+                                 s, stalls[s], starts[s] + 1, starts[s] + 1 + stall_allowance, vin_data[s][71:64],
+                                 vin_data[s][79:72])));
+      end
       if (vin_valid[s] && vin_ready[s] === 1'b1) begin
         accept_cycle[s * DEPTH + position[s]] = cycle;
         if (vin_data[s][79:72] == 8'd0) begin
           tag_slice[vin_data[s][71:64]] = 2'(s / 2);
           tag_left[vin_data[s][71:64]]  = 1'b0;
+          open_cycle[vin_data[s][71:64]]   = cycle;
+          close_cycle[vin_data[s][71:64]]  = 0;
+          begin_cycle[vin_data[s][71:64]]  = 0;
+          spill_cycle[vin_data[s][71:64]]  = 0;
+          vertex_count[vin_data[s][71:64]] = 0;
+          starts[s]++;
         end
+        vertex_count[vin_data[s][71:64]]++;
+        if (vin_data[s][80])
+          close_cycle[vin_data[s][71:64]] = cycle;
         if (trace && (vin_data[s][79:72] == 0 || vin_data[s][80]))
           $display("%0d stream %0d vertex %0d of tag %0d, last %0d", cycle, s, vin_data[s][79:72], vin_data[s][71:64],
                    vin_data[s][80]);
@@ -1048,6 +1270,23 @@ module sor_tb;
         STEP_CYCLES:
           for (int waited = 0; waited < value && !abort_steps; waited++)
             @(posedge clk);
+        STEP_NAME:
+          for (int letter = 0; letter < 6 && value[8 * letter +: 8] != 0; letter++)
+            case_name = $sformatf("%s%c", case_name, value[8 * letter +: 8]);
+        STEP_MARK:
+          for (int slice = 0; slice < 4; slice++)
+            if (scan_floor[slice] < cycle)
+              scan_floor[slice] = cycle;
+        STEP_WAIT_SPILLS:
+          while (phase_spills < value && !abort_steps)
+            @(posedge clk);
+        STEP_VICTIMS: begin
+          $display("phase %0d: %0d victims judged, %0d of them the only patch named", phase_now, victims_judged,
+                   victims_decisive);
+          if (victims_decisive < value)
+            fail(in_case($sformatf("%0d of %0d victims were the only patch named, expected at least %0d",
+                                   victims_decisive, victims_judged, value)));
+        end
         STEP_SPILLED: begin
           wait_beat(int'(value) + 1);
           if (!abort_steps && !was_spilled[value])
@@ -1155,6 +1394,10 @@ module sor_tb;
     reg_expect(REG_STATUS, {16'h0, patches_since_reset[7:0], 8'h1}, 32'h0000FF03);
     if (!protocol)
       reg_expect(REG_SPILL_COUNT, spills_since_reset, 32'hFFFFFFFF);
+    if ((phase_word(phase, 12) & FLAG_RATE) != 0)
+      for (int s = 0; s < 8; s++)
+        if (starts[s] != 0)
+          $display("phase %0d: stream %0d held not ready for %0d cycles over %0d patch starts", phase, s, stalls[s], starts[s]);
     if ((phase_word(phase, 12) & FLAG_LATENCY) != 0) begin
       $display("phase %0d: latency checked on %0d patches, longest %0d cycles, bound %0d", phase, latency_checked,
                latency_max, latency_bound);
@@ -1552,6 +1795,20 @@ module sor_tb;
     for (int slice = 0; slice < 4; slice++) begin
       slice_spilling[slice]  = 1'b0;
       slice_spill_tag[slice] = 8'd0;
+      scan_floor[slice]      = 0;
+    end
+    for (int tag = 0; tag < 256; tag++) begin
+      open_cycle[tag]   = 0;
+      close_cycle[tag]  = 0;
+      begin_cycle[tag]  = 0;
+      spill_cycle[tag]  = 0;
+      vertex_count[tag] = 0;
+    end
+    for (int count = 0; count < LEAVES; count++)
+      leave_cycle[count] = 0;
+    for (int s = 0; s < 8; s++) begin
+      stalls[s] = 0;
+      starts[s] = 0;
     end
 
     void'($value$plusargs("test=%s", test_name));

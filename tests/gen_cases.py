@@ -47,9 +47,16 @@ STEP_ACCEPT_ORDER = 17
 STEP_HELD_REQUEST = 18
 STEP_RESIDENT = 19
 STEP_CYCLES = 20
+STEP_NAME = 21         # case name for failure lines, six letters a step
+STEP_MARK = 22         # no spill choice of any slice starts before this point
+STEP_WAIT_SPILLS = 23
+STEP_VICTIMS = 24      # victims judged with only one patch named, at least
 
 FLAG_LATENCY = 1       # check the latency of the phase's timed patches against its bound
 FLAG_PROTOCOL = 2      # errors planted, so spill slots may be freed without output
+FLAG_VICTIM = 4        # every spill checked against the victim rules
+FLAG_NO_SPILL = 8      # no spill at all
+FLAG_RATE = 16         # streams held not ready only for patch starts and the phase's allowance
 
 MEMORY_READY, MEMORY_RANDOM, MEMORY_STRETCHES, MEMORY_SLOW, MEMORY_HOLD = 0, 1, 2, 3, 4
 CAPTURE_READY, CAPTURE_RANDOM, CAPTURE_BURSTS, CAPTURE_SLOW, CAPTURE_HOLD = 0, 1, 2, 3, 4
@@ -106,6 +113,7 @@ class Phase:
         self.beat_start = 0
         self.bound = QUIET_LATENCY if flags & FLAG_LATENCY else 0
         self.timed = None
+        self.allowance = 0
 
     def take_seq(self, seq=None):
         if seq is None:
@@ -182,6 +190,10 @@ class Case:
 
     def step(self, op, arg=0, value=0):
         self.steps.append((op, arg, value))
+
+    def label(self, text):
+        for start in range(0, len(text), 6):
+            self.step(STEP_NAME, 0, int.from_bytes(text[start:start + 6].encode(), "little"))
 
     # ------------------------------------------------------------------
     # Model run and symbol resolution
@@ -282,7 +294,7 @@ class Case:
                     timed = len(phase.result.patches) if phase.flags & FLAG_LATENCY else 0
                 words += phase.starts + [phase.beat_start, phase.result.error, len(phase.result.patches),
                                          phase.step_start, phase.flags, phase.bound, timed]
-            words += [0] * (16 - 15)
+            words.append(phase.allowance if phase is not None else 0)
         lines = [HEADER] + [f"{word:08x}" for word in words]
         (folder / "phases.hex").write_text("\n".join(lines) + "\n")
 
