@@ -583,7 +583,60 @@ def case_full():
         release_claim_block(case, phase, 20 + number, 40 + number, offset)
     case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
     case.step(STEP_WRITE, LOW_WATER, 8)
+
+    # Patch starts with free slots and pages, so no spill at a low-water mark of 0
+    one_vertex_phase(case, 50)
+    three_vertex_phase(case, 54)
     return case
+
+
+# Head vertices taken before the hold, one round each
+HEAD_SENT = (3, 1, 2, 6)
+
+# Start of stream 1 behind stream 0, in cycles, one round each
+STREAM_SKEWS = range(8)
+
+
+def one_vertex_phase(case, flag):
+    """The open head holds the slice's first slot while its partner stream opens a
+    one-vertex patch in every cycle. 29 of 32 slots and 29 of 64 pages are in use at
+    the end, so every patch start may wait one cycle and none may spill."""
+    phase = case.phase(reset=False, flags=FLAG_NO_SPILL | FLAG_RATE)
+    phase.allowance = 4
+    case.label("one-vertex patches behind the open head")
+    count = RESIDENT_PATCHES - 4
+    for number, sent in enumerate(HEAD_SENT):
+        opened = block_gate(case, phase, flag + number, 0)
+        late = case.gate(GATE_POSITION, phase.position(1) + count, 1, then=case.gate(GATE_QUIET, 100, timeout=20000))
+        follow = case.gate(GATE_POSITION, phase.position(0) + 1, 0)
+        phase.patch(0, sent + 1, gate=opened, middle=(sent, late))
+        for offset in range(count):
+            phase.patch(1, 1, gate=follow if offset == 0 else 0)
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_WRITE, LOW_WATER, 8)
+
+
+def three_vertex_phase(case, flag):
+    """Both streams of slice 0 send three-vertex patches at full rate behind a head
+    held in slice 3, 26 patches on 26 pages."""
+    phase = case.phase(reset=False, flags=FLAG_NO_SPILL | FLAG_RATE)
+    phase.allowance = 8
+    case.label("three-vertex patches behind the head")
+    count = 26
+    for number, skew in enumerate(STREAM_SKEWS):
+        opened = block_gate(case, phase, flag + number, 0)
+        head = phase.take_seq()
+        follow = case.gate(GATE_POSITION, phase.position(6) + 1, 6)
+        ends = case.gate(GATE_QUIET, 100, timeout=20000)
+        for stream in (0, 1):
+            ends = case.gate(GATE_POSITION, phase.position(stream) + 3 * count // 2, stream, then=ends)
+        phase.patch(6, 2, seq=head, gate=opened, middle=(1, ends))
+        for offset in range(count):
+            stream = offset % 2
+            first = offset < 2
+            phase.patch(stream, 3, gate=follow if first else 0, delay=skew if first and stream == 1 else 0)
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_WRITE, LOW_WATER, 8)
 
 
 def claim_block(case, phase, number, settle):
