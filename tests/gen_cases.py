@@ -790,7 +790,77 @@ def case_spill():
 
     # DONE and SPILL_REQ of one victim meeting in the directory pipeline
     bypass_phase(case, 11)
+
+    # Victims named while the head moves
+    moving_head_phase(case, 13)
     return case
+
+
+# Head released after the low-water mark's rise begins, in cycles, for each placement
+HEAD_DELAYS = (0, 8)
+
+# One-vertex patches of the other slices ahead of slice 0's
+AHEAD = 81
+
+
+def moving_head_phase(case, flag):
+    """Slice 0 holds complete patches, or two open ones, one first on each stream, so that
+    they sit at both ends of its slot table. The head and 81 one-vertex patches of the
+    other slices wait ahead of them. The head is released as the low-water mark rises to
+    64, and the patches ahead then leave one a cycle, so the head moves while every slice
+    chooses its victims."""
+    phase = case.phase(reset=False, flags=FLAG_VICTIM)
+    case.label("head moving during the victim choice")
+    case.step(STEP_MEMORY, 0, memory(MEMORY_READY, 10, 30))
+    rounds = [(opens, mirrored, delay) for opens in (False, True) for mirrored in (False, True) for delay in HEAD_DELAYS]
+    for number, (opens, mirrored, delay) in enumerate(rounds):
+        setup, go = flag + 2 * number, flag + 2 * number + 1
+        case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1) if phase.next_seq > phase.first_seq else 0)
+        case.step(STEP_WRITE, LOW_WATER, 0)
+        case.step(STEP_RELEASE, setup)
+        case.step(STEP_CYCLES, 0, 250)
+        case.step(STEP_MARK)
+        case.step(STEP_RELEASE, go)
+        case.step(STEP_WRITE, LOW_WATER, 64)
+
+        opened = case.gate(GATE_FLAG, setup)
+        released = case.gate(GATE_FLAG, go)
+        base = phase.next_seq
+        phase.patch(4, 1, seq=base, gate=released, delay=delay)
+        stop = base + AHEAD + 1
+        first = stop + 1
+
+        # Stream 0 of a slice opens its patches in the lowest free slot, stream 1 in the
+        # highest. Each stream leaves a cycle between its patches, so that no patch
+        # start waits for its slot and the setup spills nothing.
+        low, high = (1, 0) if mirrored else (0, 1)
+        if opens:
+            phase.patch(low, 6, seq=first, gate=opened, middle=(3, released), gap=lambda index: 250 if index == 3 else 0)
+            phase.patch(high, 6, seq=first + 1, gate=opened, middle=(3, released), gap=lambda index: 450 if index == 3 else 0)
+            later = list(range(first + 2, first + 6))
+        else:
+            phase.patch(low, 1, seq=first, gate=opened)
+            for seq in range(first + 2, first + 5):
+                phase.patch(low, 2, seq=seq, delay=1)
+            phase.patch(high, 3, seq=first + 1, gate=opened)
+            phase.patch(high, 4, seq=first + 5, delay=1)
+            later = []
+
+        # The other slices in turn. The walker stops at a late patch behind them, so that
+        # slice 0's patches are not claimed for the drain.
+        streams = ((2, 3), (5,), (6, 7))
+        started = set()
+        for offset, seq in enumerate(range(base + 1, stop)):
+            slice_streams = streams[offset % 3]
+            stream = slice_streams[offset // 3 % len(slice_streams)]
+            phase.patch(stream, 1, seq=seq, gate=opened if stream not in started else 0, delay=1 if stream in started else 0)
+            started.add(stream)
+        phase.patch(5, 1, seq=stop, gate=released, delay=300)
+        for offset, seq in enumerate(later):
+            phase.patch((2, 3, 6, 7)[offset], 1, seq=seq, delay=1)
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_VICTIMS, 0, len(rounds))
+    case.step(STEP_WRITE, LOW_WATER, 8)
 
 
 def bypass_phase(case, flag):
