@@ -863,6 +863,41 @@ def moving_head_phase(case, flag):
     case.step(STEP_WRITE, LOW_WATER, 8)
 
 
+def new_head_phase(case, flag, pause, latency):
+    """The open head is spilled, and its partner stream fills slice 0's 64 pages with four
+    256-vertex patches before a fifth patch waits for a page. The head's last vertex
+    then ends its spill, the next patch opens on the head's stream and waits too, and
+    the head leaves from its refill buffer while the slice chooses. By the time of
+    the request the next patch is the head, so the waiting fifth patch is the victim."""
+    phase = case.phase(reset=False, flags=FLAG_VICTIM)
+    case.label("victim becoming the head")
+    case.step(STEP_MEMORY, 0, memory(MEMORY_READY, latency, latency + 2))
+    case.step(STEP_WRITE, LOW_WATER, 0)
+    case.step(STEP_RELEASE, flag)
+    case.step(STEP_CYCLES, 0, 40)
+    case.step(STEP_MARK)
+    case.step(STEP_WRITE, LOW_WATER, 64)
+    case.step(STEP_WAIT_SPILLS, 0, 1)
+    case.step(STEP_WRITE, LOW_WATER, 0)
+    case.step(STEP_RELEASE, flag + 1)
+
+    filled = phase.position(1) + 4 * 256
+    rest = case.gate(GATE_POSITION, filled, 1, then=case.gate(GATE_QUIET, 100, timeout=20000))
+    head = phase.patch(0, 4, gate=case.gate(GATE_FLAG, flag), middle=(3, rest))
+    following = phase.take_seq()
+    fill = case.gate(GATE_FLAG, flag + 1)
+    for number in range(4):
+        phase.patch(1, 256, gate=fill if number == 0 else 0)
+    waiting = phase.patch(1, 4)
+    phase.patch(0, 3, seq=following, delay=pause)
+    case.step(STEP_SPILLED, 0, Start(head))
+    case.step(STEP_RESIDENT, 0, Start(following))
+    case.step(STEP_SPILLED, 0, Start(waiting))
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_VICTIMS, 0, 3)
+    case.step(STEP_WRITE, LOW_WATER, 8)
+
+
 def bypass_phase(case, flag):
     """DONE and SPILL_REQ of one patch reach the directory pipeline one stage apart.
 
@@ -1376,6 +1411,10 @@ def case_release():
     case.step(STEP_SPILLED, 0, Start(head))
     case.step(STEP_WAIT_BEAT, 0, End(head))
     case.step(STEP_WRITE, LOW_WATER, 8)
+
+    # Victim that becomes the head while the slice chooses
+    for number, (pause, latency) in enumerate(((0, 4), (3, 2))):
+        new_head_phase(case, 20 + 2 * number, pause, latency)
     return case
 
 
