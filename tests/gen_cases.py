@@ -898,6 +898,44 @@ def new_head_phase(case, flag, pause, latency):
     case.step(STEP_WRITE, LOW_WATER, 8)
 
 
+# Two-vertex patches sent after each spill's line: (cycles after it, cycles between the vertices)
+LATE_TIMES = ([(0, 2)] * 11, [(number % 4, 3) for number in range(11)])
+
+
+def late_done_phase(case, flag, times):
+    """Slice 0 spills twelve complete patches under a low-water mark of 64, latest first,
+    while the head waits outside every slice. After each spill an older two-vertex patch
+    opens in a low slot and completes while the slice chooses its next victim, which
+    must still be the latest complete patch."""
+    phase = case.phase(reset=False, flags=FLAG_VICTIM)
+    case.label("victim completing during the choice")
+    case.step(STEP_MEMORY, 0, memory(MEMORY_READY, 10, 30))
+    case.step(STEP_WRITE, LOW_WATER, 0)
+    case.step(STEP_RELEASE, flag)
+
+    # Stream 1 fills the slot table from the top, so the later patches of stream 0
+    # take the low slots
+    opened = case.gate(GATE_FLAG, flag)
+    head = phase.take_seq()
+    late = [phase.take_seq() for _ in times]
+    count = len(times) + 1
+    for number in range(count):
+        phase.patch(1, 2, gate=opened if number == 0 else 0)
+    case.step(STEP_CYCLES, 0, 200)
+    case.step(STEP_MARK)
+    case.step(STEP_WRITE, LOW_WATER, 64)
+
+    for number, (after, gap) in enumerate(times):
+        phase.patch(0, 2, seq=late[number], gate=case.gate(GATE_SPILLS, number + 1), delay=after,
+                    gap=lambda index, gap=gap: gap)
+    case.step(STEP_WAIT_SPILLS, 0, count + len(times))
+    case.step(STEP_RELEASE, flag + 1)
+    phase.patch(4, 1, seq=head, gate=case.gate(GATE_FLAG, flag + 1))
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_VICTIMS, 0, count)
+    case.step(STEP_WRITE, LOW_WATER, 8)
+
+
 def bypass_phase(case, flag):
     """DONE and SPILL_REQ of one patch reach the directory pipeline one stage apart.
 
@@ -1477,6 +1515,10 @@ def case_links():
         phase.patch(2 * slice_number, 2 + number % 3, gate=gate)
         previous = phase.patch(2 * slice_number + 1, 2 + (number + number // 12) % 3, gate=gate,
                                delay=number // 4 % 3)
+
+    # Victim whose DONE is sent while the slice chooses
+    for number, times in enumerate(LATE_TIMES):
+        late_done_phase(case, 20 + 2 * number, times)
     return case
 
 
