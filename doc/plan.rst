@@ -1084,8 +1084,17 @@ each case into the expected capture beats. The case generator
 ``sor_top`` from them. In every run the bench compares each capture beat with
 the expected one (both vertices and ``cap_keep``), and checks that held
 channels stay stable, that no idle cycle falls inside a patch and that every
-spill write and refill read follows the spill slot rules. The following table
-lists the runs of the design's bench configuration and what each adds.
+spill write and refill read follows the spill slot rules. Some phases also
+check each spilled patch against the victim rules of the interface
+specification (section 5.4), using what the bench has sent and what has left.
+A request leaves its slice no sooner than 38 cycles after the end of the
+slice's previous spill and no later than 6 cycles before the victim's first
+line, so the victim passes when the rules name it in some cycle of that
+window. A patch whose slot, DONE or first pop is not yet certain in a cycle
+counts both ways. Other phases allow no spill at all, and hold a stream not
+ready only for one cycle at each patch start and a few bank waits (section
+5.1). The following table lists the runs of the design's bench configuration
+and what each adds.
 
 .. list-table::
    :header-rows: 1
@@ -1112,10 +1121,16 @@ lists the runs of the design's bench configuration and what each adds.
    * - ``full``
      - 4
      - Slots, pages and spill entries run out with the head last, the head
-       spilled whole, and the next patch filling both refill buffers
+       spilled whole, and the next patch filling both refill buffers. Then
+       one-vertex patches at full rate behind the open head in its slice, and
+       three-vertex patches on both streams of a slice, with slots and pages
+       to spare, so no spill and one-cycle waits only
    * - ``spill``
      - 5
-     - Spill-heavy traffic under a memory with stalls, then a slow memory
+     - Spill-heavy traffic under a memory with stalls, then a slow memory.
+       Then victims chosen under a low-water mark of 64 while the head moves
+       one patch a cycle, complete and open candidates at both ends of the
+       slot table
    * - ``stall``
      - 4
      - ``cap_ready`` in bursts, at random and slow, with random and slow
@@ -1145,12 +1160,15 @@ lists the runs of the design's bench configuration and what each adds.
      - Dropped patches of two and four pages on every stream, every page
        and slot back in use, open duplicates discarded, slices near their
        slot limit, drains out of slot order, and an open head spilled with
-       the memory held
+       the memory held. Then a spilled head that leaves while its slice
+       chooses the next victim, with the patch behind it waiting for a page
    * - ``links``
      - 12
      - One stream of each slice crossing page boundaries while the other
        opens one-vertex patches, spilled patches closed early, and both
-       streams of a slice ending patches in or near one cycle
+       streams of a slice ending patches in or near one cycle. Then older
+       two-vertex patches that complete and send their DONE while their slice
+       chooses the next victim
 
 All twelve runs pass on the current RTL (``make bench``). The workload
 run gives ``patch_drain_cycles`` 32 over 92 timed patches, 37 of them
