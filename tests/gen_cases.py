@@ -47,9 +47,16 @@ STEP_ACCEPT_ORDER = 17
 STEP_HELD_REQUEST = 18
 STEP_RESIDENT = 19
 STEP_CYCLES = 20
+STEP_NAME = 21         # case name for failure lines, six letters a step
+STEP_MARK = 22         # no spill choice of any slice starts before this point
+STEP_WAIT_SPILLS = 23
+STEP_VICTIMS = 24      # victims judged with only one patch named, at least
 
 FLAG_LATENCY = 1       # check the latency of the phase's timed patches against its bound
 FLAG_PROTOCOL = 2      # errors planted, so spill slots may be freed without output
+FLAG_VICTIM = 4        # every spill checked against the victim rules
+FLAG_NO_SPILL = 8      # no spill at all
+FLAG_RATE = 16         # streams held not ready only for patch starts and the phase's allowance
 
 MEMORY_READY, MEMORY_RANDOM, MEMORY_STRETCHES, MEMORY_SLOW, MEMORY_HOLD = 0, 1, 2, 3, 4
 CAPTURE_READY, CAPTURE_RANDOM, CAPTURE_BURSTS, CAPTURE_SLOW, CAPTURE_HOLD = 0, 1, 2, 3, 4
@@ -106,6 +113,7 @@ class Phase:
         self.beat_start = 0
         self.bound = QUIET_LATENCY if flags & FLAG_LATENCY else 0
         self.timed = None
+        self.allowance = 0
 
     def take_seq(self, seq=None):
         if seq is None:
@@ -182,6 +190,10 @@ class Case:
 
     def step(self, op, arg=0, value=0):
         self.steps.append((op, arg, value))
+
+    def label(self, text):
+        for start in range(0, len(text), 6):
+            self.step(STEP_NAME, 0, int.from_bytes(text[start:start + 6].encode(), "little"))
 
     # ------------------------------------------------------------------
     # Model run and symbol resolution
@@ -282,7 +294,7 @@ class Case:
                     timed = len(phase.result.patches) if phase.flags & FLAG_LATENCY else 0
                 words += phase.starts + [phase.beat_start, phase.result.error, len(phase.result.patches),
                                          phase.step_start, phase.flags, phase.bound, timed]
-            words += [0] * (16 - 15)
+            words.append(phase.allowance if phase is not None else 0)
         lines = [HEADER] + [f"{word:08x}" for word in words]
         (folder / "phases.hex").write_text("\n".join(lines) + "\n")
 
@@ -571,7 +583,60 @@ def case_full():
         release_claim_block(case, phase, 20 + number, 40 + number, offset)
     case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
     case.step(STEP_WRITE, LOW_WATER, 8)
+
+    # Patch starts with free slots and pages, so no spill at a low-water mark of 0
+    one_vertex_phase(case, 50)
+    three_vertex_phase(case, 54)
     return case
+
+
+# Head vertices taken before the hold, one round each
+HEAD_SENT = (3, 1, 2, 6)
+
+# Start of stream 1 behind stream 0, in cycles, one round each
+STREAM_SKEWS = range(8)
+
+
+def one_vertex_phase(case, flag):
+    """The open head holds the slice's first slot while its partner stream opens a
+    one-vertex patch in every cycle. 29 of 32 slots and 29 of 64 pages are in use at
+    the end, so every patch start may wait one cycle and none may spill."""
+    phase = case.phase(reset=False, flags=FLAG_NO_SPILL | FLAG_RATE)
+    phase.allowance = 4
+    case.label("one-vertex patches behind the open head")
+    count = RESIDENT_PATCHES - 4
+    for number, sent in enumerate(HEAD_SENT):
+        opened = block_gate(case, phase, flag + number, 0)
+        late = case.gate(GATE_POSITION, phase.position(1) + count, 1, then=case.gate(GATE_QUIET, 100, timeout=20000))
+        follow = case.gate(GATE_POSITION, phase.position(0) + 1, 0)
+        phase.patch(0, sent + 1, gate=opened, middle=(sent, late))
+        for offset in range(count):
+            phase.patch(1, 1, gate=follow if offset == 0 else 0)
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_WRITE, LOW_WATER, 8)
+
+
+def three_vertex_phase(case, flag):
+    """Both streams of slice 0 send three-vertex patches at full rate behind a head
+    held in slice 3, 26 patches on 26 pages."""
+    phase = case.phase(reset=False, flags=FLAG_NO_SPILL | FLAG_RATE)
+    phase.allowance = 8
+    case.label("three-vertex patches behind the head")
+    count = 26
+    for number, skew in enumerate(STREAM_SKEWS):
+        opened = block_gate(case, phase, flag + number, 0)
+        head = phase.take_seq()
+        follow = case.gate(GATE_POSITION, phase.position(6) + 1, 6)
+        ends = case.gate(GATE_QUIET, 100, timeout=20000)
+        for stream in (0, 1):
+            ends = case.gate(GATE_POSITION, phase.position(stream) + 3 * count // 2, stream, then=ends)
+        phase.patch(6, 2, seq=head, gate=opened, middle=(1, ends))
+        for offset in range(count):
+            stream = offset % 2
+            first = offset < 2
+            phase.patch(stream, 3, gate=follow if first else 0, delay=skew if first and stream == 1 else 0)
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_WRITE, LOW_WATER, 8)
 
 
 def claim_block(case, phase, number, settle):
@@ -725,7 +790,150 @@ def case_spill():
 
     # DONE and SPILL_REQ of one victim meeting in the directory pipeline
     bypass_phase(case, 11)
+
+    # Victims named while the head moves
+    moving_head_phase(case, 13)
     return case
+
+
+# Head released after the low-water mark's rise begins, in cycles, for each placement
+HEAD_DELAYS = (0, 8)
+
+# One-vertex patches of the other slices ahead of slice 0's
+AHEAD = 81
+
+
+def moving_head_phase(case, flag):
+    """Slice 0 holds complete patches, or two open ones, one first on each stream, so that
+    they sit at both ends of its slot table. The head and 81 one-vertex patches of the
+    other slices wait ahead of them. The head is released as the low-water mark rises to
+    64, and the patches ahead then leave one a cycle, so the head moves while every slice
+    chooses its victims."""
+    phase = case.phase(reset=False, flags=FLAG_VICTIM)
+    case.label("head moving during the victim choice")
+    case.step(STEP_MEMORY, 0, memory(MEMORY_READY, 10, 30))
+    rounds = [(opens, mirrored, delay) for opens in (False, True) for mirrored in (False, True) for delay in HEAD_DELAYS]
+    for number, (opens, mirrored, delay) in enumerate(rounds):
+        setup, go = flag + 2 * number, flag + 2 * number + 1
+        case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1) if phase.next_seq > phase.first_seq else 0)
+        case.step(STEP_WRITE, LOW_WATER, 0)
+        case.step(STEP_RELEASE, setup)
+        case.step(STEP_CYCLES, 0, 250)
+        case.step(STEP_MARK)
+        case.step(STEP_RELEASE, go)
+        case.step(STEP_WRITE, LOW_WATER, 64)
+
+        opened = case.gate(GATE_FLAG, setup)
+        released = case.gate(GATE_FLAG, go)
+        base = phase.next_seq
+        phase.patch(4, 1, seq=base, gate=released, delay=delay)
+        stop = base + AHEAD + 1
+        first = stop + 1
+
+        # Stream 0 of a slice opens its patches in the lowest free slot, stream 1 in the
+        # highest. Each stream leaves a cycle between its patches, so that no patch
+        # start waits for its slot and the setup spills nothing.
+        low, high = (1, 0) if mirrored else (0, 1)
+        if opens:
+            phase.patch(low, 6, seq=first, gate=opened, middle=(3, released), gap=lambda index: 250 if index == 3 else 0)
+            phase.patch(high, 6, seq=first + 1, gate=opened, middle=(3, released), gap=lambda index: 450 if index == 3 else 0)
+            later = list(range(first + 2, first + 6))
+        else:
+            phase.patch(low, 1, seq=first, gate=opened)
+            for seq in range(first + 2, first + 5):
+                phase.patch(low, 2, seq=seq, delay=1)
+            phase.patch(high, 3, seq=first + 1, gate=opened)
+            phase.patch(high, 4, seq=first + 5, delay=1)
+            later = []
+
+        # The other slices in turn. The walker stops at a late patch behind them, so that
+        # slice 0's patches are not claimed for the drain.
+        streams = ((2, 3), (5,), (6, 7))
+        started = set()
+        for offset, seq in enumerate(range(base + 1, stop)):
+            slice_streams = streams[offset % 3]
+            stream = slice_streams[offset // 3 % len(slice_streams)]
+            phase.patch(stream, 1, seq=seq, gate=opened if stream not in started else 0, delay=1 if stream in started else 0)
+            started.add(stream)
+        phase.patch(5, 1, seq=stop, gate=released, delay=300)
+        for offset, seq in enumerate(later):
+            phase.patch((2, 3, 6, 7)[offset], 1, seq=seq, delay=1)
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_VICTIMS, 0, len(rounds))
+    case.step(STEP_WRITE, LOW_WATER, 8)
+
+
+def new_head_phase(case, flag, pause, latency):
+    """The open head is spilled, and its partner stream fills slice 0's 64 pages with four
+    256-vertex patches before a fifth patch waits for a page. The head's last vertex
+    then ends its spill, the next patch opens on the head's stream and waits too, and
+    the head leaves from its refill buffer while the slice chooses. By the time of
+    the request the next patch is the head, so the waiting fifth patch is the victim."""
+    phase = case.phase(reset=False, flags=FLAG_VICTIM)
+    case.label("victim becoming the head")
+    case.step(STEP_MEMORY, 0, memory(MEMORY_READY, latency, latency + 2))
+    case.step(STEP_WRITE, LOW_WATER, 0)
+    case.step(STEP_RELEASE, flag)
+    case.step(STEP_CYCLES, 0, 40)
+    case.step(STEP_MARK)
+    case.step(STEP_WRITE, LOW_WATER, 64)
+    case.step(STEP_WAIT_SPILLS, 0, 1)
+    case.step(STEP_WRITE, LOW_WATER, 0)
+    case.step(STEP_RELEASE, flag + 1)
+
+    filled = phase.position(1) + 4 * 256
+    rest = case.gate(GATE_POSITION, filled, 1, then=case.gate(GATE_QUIET, 100, timeout=20000))
+    head = phase.patch(0, 4, gate=case.gate(GATE_FLAG, flag), middle=(3, rest))
+    following = phase.take_seq()
+    fill = case.gate(GATE_FLAG, flag + 1)
+    for number in range(4):
+        phase.patch(1, 256, gate=fill if number == 0 else 0)
+    waiting = phase.patch(1, 4)
+    phase.patch(0, 3, seq=following, delay=pause)
+    case.step(STEP_SPILLED, 0, Start(head))
+    case.step(STEP_RESIDENT, 0, Start(following))
+    case.step(STEP_SPILLED, 0, Start(waiting))
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_VICTIMS, 0, 3)
+    case.step(STEP_WRITE, LOW_WATER, 8)
+
+
+# Two-vertex patches sent after each spill's line: (cycles after it, cycles between the vertices)
+LATE_TIMES = ([(0, 2)] * 11, [(number % 4, 3) for number in range(11)])
+
+
+def late_done_phase(case, flag, times):
+    """Slice 0 spills twelve complete patches under a low-water mark of 64, latest first,
+    while the head waits outside every slice. After each spill an older two-vertex patch
+    opens in a low slot and completes while the slice chooses its next victim, which
+    must still be the latest complete patch."""
+    phase = case.phase(reset=False, flags=FLAG_VICTIM)
+    case.label("victim completing during the choice")
+    case.step(STEP_MEMORY, 0, memory(MEMORY_READY, 10, 30))
+    case.step(STEP_WRITE, LOW_WATER, 0)
+    case.step(STEP_RELEASE, flag)
+
+    # Stream 1 fills the slot table from the top, so the later patches of stream 0
+    # take the low slots
+    opened = case.gate(GATE_FLAG, flag)
+    head = phase.take_seq()
+    late = [phase.take_seq() for _ in times]
+    count = len(times) + 1
+    for number in range(count):
+        phase.patch(1, 2, gate=opened if number == 0 else 0)
+    case.step(STEP_CYCLES, 0, 200)
+    case.step(STEP_MARK)
+    case.step(STEP_WRITE, LOW_WATER, 64)
+
+    for number, (after, gap) in enumerate(times):
+        phase.patch(0, 2, seq=late[number], gate=case.gate(GATE_SPILLS, number + 1), delay=after,
+                    gap=lambda index, gap=gap: gap)
+    case.step(STEP_WAIT_SPILLS, 0, count + len(times))
+    case.step(STEP_RELEASE, flag + 1)
+    phase.patch(4, 1, seq=head, gate=case.gate(GATE_FLAG, flag + 1))
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+    case.step(STEP_VICTIMS, 0, count)
+    case.step(STEP_WRITE, LOW_WATER, 8)
 
 
 def bypass_phase(case, flag):
@@ -1241,6 +1449,10 @@ def case_release():
     case.step(STEP_SPILLED, 0, Start(head))
     case.step(STEP_WAIT_BEAT, 0, End(head))
     case.step(STEP_WRITE, LOW_WATER, 8)
+
+    # Victim that becomes the head while the slice chooses
+    for number, (pause, latency) in enumerate(((0, 4), (3, 2))):
+        new_head_phase(case, 20 + 2 * number, pause, latency)
     return case
 
 
@@ -1303,6 +1515,10 @@ def case_links():
         phase.patch(2 * slice_number, 2 + number % 3, gate=gate)
         previous = phase.patch(2 * slice_number + 1, 2 + (number + number // 12) % 3, gate=gate,
                                delay=number // 4 % 3)
+
+    # Victim whose DONE is sent while the slice chooses
+    for number, times in enumerate(LATE_TIMES):
+        late_done_phase(case, 20 + 2 * number, times)
     return case
 
 
