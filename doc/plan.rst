@@ -388,7 +388,9 @@ which must not reach inside the design.
        before its request, and ``victim_named`` sends the request only
        while the victim still holds the state of its rule, is not the
        present head (rules 2 and 3) and no later patch has overtaken it;
-       otherwise the engine scans again. A head that waits
+       otherwise the engine scans again. The victim's state is registered,
+       and an event on its slot in the cycle before (``victim_moved``)
+       holds the request for a cycle. A head that waits
        for a page holds its OPEN slot, because ``sor_stream_ctrl`` takes the
        slot before the page, and rule 4 names it (``head_found``,
        ``head_open``). The head no longer waits without a slot, because the

@@ -223,6 +223,7 @@ module sor_slice #(
   wire         no_spare_slot;
   wire         no_page;
   wire         short_slot0;
+  wire         spill_slot_event;
   wire         short_slot1;
 
   wire         done_found;
@@ -555,6 +556,7 @@ module sor_slice #(
     .spill_first_page   (spill_slot_first_page),
     .spill_end          (spill_slot_release),
     .spill_end_slot     (spill_slot_number),
+    .spill_event        (spill_slot_event),
     .free_command       (free_command),
     .free_slot          (answer_slot),
     .free_tag           (answer_tag),
@@ -766,6 +768,7 @@ module sor_slice #(
     .slot_open           (spill_slot_open),
     .slot_complete       (spill_slot_complete),
     .slot_resident       (spill_slot_resident),
+    .slot_event          (spill_slot_event),
     .slot_tag            (spill_slot_tag),
     .slot_count          (spill_slot_count),
     .slot_first_page     (spill_slot_first_page),

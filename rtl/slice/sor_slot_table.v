@@ -60,6 +60,7 @@ module sor_slot_table #(
   output [5:0] spill_first_page,
   input        spill_end,
   input  [5:0] spill_end_slot,
+  output       spill_event,
 
   input        free_command,
   input  [5:0] free_slot,
@@ -506,6 +507,14 @@ module sor_slot_table #(
     .index    (spill_index),
     .selected (spill_first_page)
   );
+
+  // An event that changes the state of the slot that the spill engine reads
+  assign spill_event = (commit0_valid & (commit0_complete | commit0_release) & (commit0_slot == spill_index)) |
+                       (commit1_valid & (commit1_complete | commit1_release) & (commit1_slot == spill_index)) |
+                       (free_command & (free_slot == spill_index)) |
+                       ((drain_start | drain_end) & (drain_slot == spill_index)) |
+                       (release_end & (release_end_slot == spill_index)) |
+                       (spill_end & (spill_end_slot == spill_index));
 
   assign spill_open = spill_state == OPEN;
   assign spill_complete = spill_state == COMPLETE;

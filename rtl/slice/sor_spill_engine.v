@@ -28,6 +28,7 @@ module sor_spill_engine #(
   input          slot_open,
   input          slot_complete,
   input          slot_resident,
+  input          slot_event,
   input  [7:0]   slot_tag,
   input  [8:0]   slot_count,
   input  [5:0]   slot_first_page,
@@ -108,6 +109,7 @@ module sor_spill_engine #(
 
   reg  [3:0]   state;
   reg  [5:0]   scan_index;
+  reg  [5:0]   slot_pointer;
   reg  [7:0]   scan_head;
   reg  [1:0]   victim_rule;
   reg          open_overtaken;
@@ -122,6 +124,9 @@ module sor_spill_engine #(
   reg          victim_busy;
   reg          victim_resident;
   reg  [8:0]   victim_count;
+  reg          victim_still_open;
+  reg          victim_still_resident;
+  reg          victim_moved;
 
   reg          sample_valid;
   reg  [5:0]   sample_slot;
@@ -169,8 +174,6 @@ module sor_spill_engine #(
   wire         alloc1_beats;
   wire         done_beats;
   wire         victim_head;
-  wire         victim_open_now;
-  wire         victim_resident_now;
   wire         head_first;
   wire         victim_named;
   wire         victim_valid;
@@ -203,7 +206,9 @@ module sor_spill_engine #(
   assign sample_head = age == 8'd0;
   assign needed = below_low_water | wait_any;
 
-  assign slot_index = (state == SCAN) ? scan_index : victim_slot;
+  // The slot lookup follows the scan, then the victim, from one register,
+  // so that the request's victim check starts at a flip-flop
+  assign slot_index = slot_pointer;
 
   always @(posedge clk) begin
     if (clear) begin
@@ -256,11 +261,17 @@ module sor_spill_engine #(
       victim_busy <= 1'b0;
       victim_resident <= 1'b0;
       victim_count <= 9'd0;
+      victim_still_open <= 1'b0;
+      victim_still_resident <= 1'b0;
+      victim_moved <= 1'b0;
     end else begin
       victim_ok <= victim_valid;
       victim_busy <= slot_complete | ~write_quiet;
       victim_resident <= slot_resident;
       victim_count <= slot_count;
+      victim_still_open <= slot_open & (slot_tag == victim_tag);
+      victim_still_resident <= slot_resident & (slot_tag == victim_tag);
+      victim_moved <= slot_event;
     end
   end
 
@@ -283,16 +294,18 @@ module sor_spill_engine #(
   assign done_beats = done_sent & ((state == SCAN) ? (done_slot <= scan_index) : (state != IDLE)) &
                       (done_age != 8'd0) & (~latest_valid | (done_age > latest_age));
 
+  // The victim's state is registered for timing. An event on its slot
+  // in the cycle before makes the registered state stale, and the request
+  // then waits a cycle.
   assign victim_head = victim_tag == head_tag;
-  assign victim_open_now = slot_open & (slot_tag == victim_tag);
-  assign victim_resident_now = slot_resident & (slot_tag == victim_tag);
   assign head_first = refused_full & head_wait;
 
-  assign victim_named = (victim_rule == RULE_HEAD_WAIT) ? head_first & victim_head :
-                        head_first                      ? 1'b0 :
-                        (victim_rule == RULE_OLDEST)    ? ~open_overtaken & ~victim_head & victim_open_now :
-                        (victim_rule == RULE_LATEST)    ? ~open_overtaken & ~resident_overtaken & ~victim_head & victim_resident_now :
-                                                          ~open_overtaken & ~resident_overtaken & victim_head & victim_open_now;
+  assign victim_named = ~victim_moved &
+                        ((victim_rule == RULE_HEAD_WAIT) ? head_first & victim_head :
+                         head_first                      ? 1'b0 :
+                         (victim_rule == RULE_OLDEST)    ? ~open_overtaken & ~victim_head & victim_still_open :
+                         (victim_rule == RULE_LATEST)    ? ~open_overtaken & ~resident_overtaken & ~victim_head & victim_still_resident :
+                                                           ~open_overtaken & ~resident_overtaken & victim_head & victim_still_open);
 
   assign request_valid = (state == REQUEST) & victim_ok & victim_named;
   assign request_tag = victim_tag;
@@ -351,6 +364,7 @@ module sor_spill_engine #(
     if (clear) begin
       state <= IDLE;
       scan_index <= 6'd0;
+      slot_pointer <= 6'd0;
       scan_head <= 8'd0;
       victim_rule <= RULE_OLDEST;
       open_overtaken <= 1'b0;
@@ -405,6 +419,7 @@ module sor_spill_engine #(
         IDLE: begin
           if (needed) begin
             scan_index <= 6'd0;
+            slot_pointer <= 6'd0;
             scan_head <= head_tag;
             open_overtaken <= 1'b0;
             resident_overtaken <= 1'b0;
@@ -416,10 +431,13 @@ module sor_spill_engine #(
         end
 
         SCAN: begin
-          if (scan_index == SCAN_END)
+          if (scan_index == SCAN_END) begin
             state <= SELECT;
-          else
+            slot_pointer <= victim_slot;
+          end else begin
             scan_index <= scan_index + 6'd1;
+            slot_pointer <= scan_index + 6'd1;
+          end
         end
 
         SELECT: begin
@@ -429,20 +447,24 @@ module sor_spill_engine #(
             state <= IDLE;
           end else if (refused_full & head_found & head_wait) begin
             victim_slot <= head_slot;
+            slot_pointer <= head_slot;
             victim_tag <= head_seen;
             victim_rule <= RULE_HEAD_WAIT;
           end else if (oldest_valid) begin
             victim_slot <= oldest_slot;
+            slot_pointer <= oldest_slot;
             victim_tag <= oldest_tag;
             victim_rule <= RULE_OLDEST;
           end else if (latest_valid) begin
             victim_slot <= latest_slot;
+            slot_pointer <= latest_slot;
             victim_tag <= latest_tag;
             victim_rule <= RULE_LATEST;
           end else if (head_found & head_open) begin
             // A complete head is left to drain, which frees its pages
             // sooner than a round trip through memory would
             victim_slot <= head_slot;
+            slot_pointer <= head_slot;
             victim_tag <= head_seen;
             victim_rule <= RULE_HEAD;
           end else begin
@@ -460,7 +482,7 @@ module sor_spill_engine #(
         end
 
         REQUEST: begin
-          if (~victim_ok | ~victim_named)
+          if (~victim_ok | (~victim_named & ~victim_moved))
             state <= IDLE;
           else if (request_sent)
             state <= WAIT;
