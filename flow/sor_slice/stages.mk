@@ -64,12 +64,17 @@ slice-route: build/sor_slice/route.odb
 # Last repairs on the routed slice, against extracted parasitics
 build/sor_slice/final.inputs: build/sor_slice/route.odb $(FLOW_LIB) flow/lib/route.tcl \
   flow/lib/finish.tcl flow/sor_slice/setup.tcl flow/sor_slice/extract.tcl flow/sor_slice/eco.tcl \
-  constraints/sor_slice.func.sdc FORCE
+  scripts/eco_sessions.sh constraints/sor_slice.func.sdc FORCE
 	$(fingerprint)
 
+# A pin without an access point stops the ECO's route, which then starts
+# again in a new session, as at the top. A retry in the same session began
+# with 2,402 violations and kept 872 after ten iterations (run
+# make_signoff, section 13).
 build/sor_slice/final.odb build/sor_slice/final.def build/sor_slice/final.spef &: build/sor_slice/final.inputs
 	$(call run_stage,sor_slice,extract,STAGE=route $(OPENROAD_RUN) flow/sor_slice/extract.tcl)
-	$(call run_stage,sor_slice,eco,$(OPENROAD_RUN) flow/sor_slice/eco.tcl)
+	$(call run_stage,sor_slice,eco,scripts/eco_sessions.sh build/sor_slice/reports/eco.access_pins \
+	  $(OPENROAD_RUN) flow/sor_slice/eco.tcl)
 
 slice-final: build/sor_slice/final.odb
 
