@@ -209,3 +209,7 @@ make_signoff,sor_top,tenth_run_route_guides_98dae31,-4.2,,-15.5,0,,
 make_signoff,sor_top,tenth_run_eco_pass2_98dae31,1.0,,-4.6,,0,
 make_signoff,sor_top,tenth_run_signoff_98dae31,1.0,,-4.6,,6,6663.8
 make_signoff,design,tenth_run_flat_timing_98dae31,-22.3,-279.8,-4.6,,,
+make_signoff,sor_slice,eleventh_run_place_da865d4,1.3,,-1.2,,,
+make_signoff,sor_slice,eleventh_run_clock_da865d4,9.7,,10.0,,,
+make_signoff,sor_slice,eleventh_run_route_repair_da865d4,-1.5,,10.0,,0,
+make_signoff,sor_slice,eleventh_run_eco_before_da865d4,-25.2,,5.7,,,

@@ -428,8 +428,8 @@ def case_latency():
 def one_vertex_burst(phase, streams, gate, count):
     """One-vertex patches dealt over the streams, each stream opened by the gate.
 
-    Each stream leaves an idle cycle between patches, because a patch that opens
-    in the cycle after a slot grant waits for its slot, and a wait asks for a spill.
+    Each stream leaves an idle cycle between patches, so that no patch opens in
+    the cycle after a slot grant, in which it would wait for its slot.
     """
     opened = set()
     last = None

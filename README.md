@@ -19,10 +19,34 @@ patch directory, the spill directory and the two refill buffers.
 
 Release 1.0 has not been made, and the design is not signed off.
 
-* **Slice**: `SIGNOFF PASS` at `sor_slice` in every clean `make signoff`
-  since commit db26720, the last of commit 98dae31; its IR hot-spot ECO is
-  `SIGNOFF PASS` at `sor_slice_eco` (0.19% worst drop against the 0.36%
-  goal).
+The slice's spill engine was mended in commits 10c0150 to da865d4: a
+slice spills only when a vertex finds no free slot or page for it or its
+free pages fall below `LOW_WATER`, and its SPILL_REQ names the victim
+that the four rules of the interface specification (section 5.4) name in
+the cycle it is sent (run `spill_engine`). The bench checks both at the
+ports in the `full`, `spill`, `release` and `links` runs, and `make
+oracle` checks every request against the rules inside the slices.
+
+The layout therefore had to be built again, and neither level of the
+present RTL is signed off. The eleventh `make signoff` (commit da865d4,
+run `make_signoff`, section 13) placed, clocked and routed the slice
+(24,894 cells, 55.8% placed, setup -25.2 ps at SS against extracted
+parasitics before its ECO), but the ECO's route among the finished wires
+stopped on a pin without an access point. Commit 5e8ad01 gives the slice's
+ECO a new session after such a stop, as the top's has; in that run the
+ECO's route reached 6 violations and its region rip-up had not converged
+when this was written, so the slice's final database, its sign-off, the
+top's build and sign-off and the own checks of the present RTL are
+outstanding (pending row `spill_mend_layout`).
+
+The figures that follow under this heading and in the table come from
+layouts of the RTL before the mend (commit 98dae31 and trials on it),
+unless a row names the eleventh run.
+
+* **Slice, RTL before the mend**: `SIGNOFF PASS` at `sor_slice` in every
+  clean `make signoff` from commit db26720 to 98dae31; its IR hot-spot
+  ECO was `SIGNOFF PASS` at `sor_slice_eco` (0.19% worst drop against
+  the 0.36% goal).
 * **Top**: not signed off. Its best database, trial T7f (run `make_signoff`,
   section 12), failed sign-off only on pending rows that nothing failed
   under (removed since) and on `record`, which compares a trial with the
@@ -51,21 +75,25 @@ Release 1.0 has not been made, and the design is not signed off.
 Every open item is a row of `signoff/pending`. The figures in the table
 below name their run; the top's come from trials T7 and T7f,
 the slice's from the tenth run (commit 98dae31) and the runs before it
-with the same slice layout.
+with the same slice layout, all on the RTL before the mend.
+
+The IR hot-spot ECOs (`eco/`) are scripts on each level's final database
+and run on the present layout within `make signoff`; no ECO script or
+patch of an earlier layout is kept outside the build.
 
 The following table gives the targets against the measured results. Each
 figure names the run or report that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice cells (planned) | 24,000 (limit 48,000) | 24,263 at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, run `make_signoff`, section 6 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
+| Slice cells (planned) | 24,000 (limit 48,000) | 24,894 at RESIDENT_PATCHES = 32 synthesized (eleventh run, commit da865d4); 24,263 before the mend | the flow's synthesis, run `make_signoff`, section 13; sign-off `synth_cells`, section 6 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
 | Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,203 without buffers and ties (28,472 synthesized) | sign-off `size` and `synth_cells`, trial T7f, run `make_signoff`, section 12 |
 | 64-vertex patch drain | 32 cycles | 32 | bench run `test=workload`, `bench_patch_drain_cycles` |
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
 | Directory hit to first beat | 10 cycles | 8 | RTL assertion, doc/plan.rst section 2.3 |
 | Head's last vertex to first beat, output idle | 24 cycles, 147 under bursts of DONEs | 19, 126 under bursts | bench run `test=latency`, phases 0 and 1 (run `done_latency`) |
-| Line and branch coverage | 90% | top 99.70% and 99.15%, slice 99.31% and 98.59% | sign-off coverage in CI, commit d3f73f1 |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19; slice 27 and 15 | sign-off mutants in CI, commit d3f73f1 |
+| Line and branch coverage | 90% | top 99.72% and 99.17%, slice 99.35% and 98.64% | sign-off coverage in `make ci`, commit da865d4 |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 and 17; slice 27 and 16 | sign-off mutants in `make ci`, commit da865d4 |
 | Slice placed setup WNS at SS, 943 ps | -47 ps or better | -21.3 ps | run `make_signoff`, section 2 (placement stage) |
 | Top placed setup WNS at SS, 943 ps | -47 ps or better | -29.1 ps | run `top_ir_placed` |
 | Slice utilization | 54% (within 4 points), judged at placement | 55.4% placed; 57.2% routed, reported (59.1% at eda152b) | `checks/final_targets.tcl` on trial r4's placed and final databases, run `slice_clock_tree`, section 8 (the same databases as `make signoff` of commit db26720) |
@@ -168,8 +196,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 slice's flow through global placement with its integration checks,
-`flow/check_targets.tcl` on the placed slice, and `signoff run --early` on
-both levels. It ends with a line `ci: N passed, N failed`.
+`flow/check_targets.tcl` on the placed slice, `signoff run --early` on
+both levels, and the victim oracle below. It ends with a line
+`ci: N passed, N failed`.
 
 Other targets:
 
@@ -196,6 +225,7 @@ Other targets:
 | `make eco-flat-ir` | slice and top drop together at 1.25 times the workload's power, against 3% per rail |
 | `make eco-pictures` | sign-off's drop maps before and after the ECO (`runs/ir_eco_*.png`) |
 | `make covers` | the bench with the model counterexample covers bound in (outside CI) |
+| `make oracle` | the twelve bench runs with a monitor in each slice that names the spill victim by the four rules at every SPILL_REQ and fails on a request that names another (`tests/oracle/`; `tests/oracle/victim_oracle.sh COMMIT` takes another commit's slice RTL) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
@@ -258,6 +288,22 @@ with `-o`, for example `-o build/sor_slice/final.odb`, and the same for
 These were found by the bench, the protocol models, the mutant runs, the
 layout runs or by reading, and are not resolved yet.
 
+* With seed 23 in place of 12 the bench's `links` run fails its idle gap
+  check (14 idle cycles ahead of tag 34): in a full slice a one-vertex
+  patch waits about 440 cycles for a slot while the slice spills the
+  other stream's newest patch every 48 cycles and that stream's next
+  patch takes the freed slot. The interface specification sets no gap
+  bound under spill traffic. A likely cause, read from the RTL and not
+  traced, is the slot table's tie-break between the streams
+  (`second_first`), which turns in every contested cycle, also while no
+  slot is free (run `spill_engine`, section 4).
+* The bench judges a spill's victim at the ports over the window in
+  which the request can have been decided, at least 38 cycles after the
+  slice's previous spill (plan, section 9.1); a patch whose state is not
+  certain in a cycle counts both ways. `make oracle` checks every request
+  inside the slices, but only in a Verilator build with the monitor
+  inserted, not in sign-off's bench.
+
 * The global router's incremental mode, which every repair on global
   routes and every ECO uses, can stop with GRT-0228 or GRT-0229 (an edge's
   usage wrapped to 65,535); on the top it does so whenever M2 and M3 keep
@@ -268,9 +314,10 @@ layout runs or by reading, and are not resolved yet.
 * The slice's ECO on the trial slice of run `slice_clock_tree`, section
   7, left the same 25 violations after a complete re-route of the block
   as among the finished wires, and 35 with the placement's padding set;
-  the cause is not found (section 9). On the slices of the present flow
-  the ECO's first step has always ended without violations, and its
-  re-route step has not run through on any of them.
+  the cause is not found (section 9). On the slices of the RTL before
+  the mend the ECO's first step always ended without violations; on the
+  eleventh run's slice it left 6, and the region rip-up that followed
+  had not ended when this was written (run `make_signoff`, section 13).
 * The slice's mean clock latency of its last trial, 248.9 ps at SS, is
   within 1.1 ps of the 250 ps target (run `slice_clock_tree`, section 8).
   Its clock gates are cloned to the leaves (298 gates for 41 in the
@@ -291,7 +338,10 @@ layout runs or by reading, and are not resolved yet.
   T6, run `make_signoff`, section 11). The top's ECO and IR ECO therefore
   start again in a new session with the pin's cell freed
   (`scripts/eco_sessions.sh`); trial T7's passes stopped so once or twice
-  each and then routed clean. The slice's ECO and IR ECO still retry in
+  each and then routed clean. The slice's ECO does the same since commit
+  5e8ad01 (run `make_signoff`, section 13), but the region rip-up that
+  follows a few violations left by its route re-routed 574 nets from
+  4,311 violations and converged slowly. The slice's IR ECO still retries in
   the same session.
 * Refill buffer B's 256 write data paths are clocked about 50 ps after
   their launching registers at FF (its clock pin hangs on a buffer of its
