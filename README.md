@@ -34,8 +34,9 @@ run `make_signoff`, section 13) placed, clocked and routed the slice
 parasitics before its ECO), but the ECO's route among the finished wires
 stopped on a pin without an access point. Commit 5e8ad01 gives the slice's
 ECO a new session after such a stop, as the top's has; in that run the
-ECO's route reached 6 violations and its region rip-up had not converged
-when this was written, so the slice's final database, its sign-off, the
+ECO's route reached 6 violations beside the VSS grid, its first region
+rip-up ended at the same 6 and its second was stopped unfinished when
+this was written, so the slice's final database, its sign-off, the
 top's build and sign-off and the own checks of the present RTL are
 outstanding (pending row `spill_mend_layout`).
 
@@ -316,8 +317,9 @@ layout runs or by reading, and are not resolved yet.
   as among the finished wires, and 35 with the placement's padding set;
   the cause is not found (section 9). On the slices of the RTL before
   the mend the ECO's first step always ended without violations; on the
-  eleventh run's slice it left 6, and the region rip-up that followed
-  had not ended when this was written (run `make_signoff`, section 13).
+  eleventh run's slice it left 6 beside the VSS grid, the first region
+  rip-up left the same 6, and the second was stopped unfinished (run
+  `make_signoff`, section 13).
 * The slice's mean clock latency of its last trial, 248.9 ps at SS, is
   within 1.1 ps of the 250 ps target (run `slice_clock_tree`, section 8).
   Its clock gates are cloned to the leaves (298 gates for 41 in the
