@@ -235,7 +235,11 @@ proc route_keeping_access {args} {
   set block [ord::get_db_block]
   set margins {none 0.5 2.0 2.0}
 
-  if {[info exists ::env(ECO_ACCESS_PINS)] && [string trim $::env(ECO_ACCESS_PINS)] ne ""} {
+  # Once a session: the region rip-ups that follow keep the wires that
+  # the first attempt gave these nets.
+  if {![info exists ::access_pins_freed] && [info exists ::env(ECO_ACCESS_PINS)] &&
+      [string trim $::env(ECO_ACCESS_PINS)] ne ""} {
+    set ::access_pins_freed 1
     set names [split [string trim $::env(ECO_ACCESS_PINS)]]
     set nets {}
     foreach name $names {

@@ -146,7 +146,15 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental
+  # Congestion is allowed at the incremental route's end. Otherwise the
+  # global router, to clear an overflow of one track, takes the wires off
+  # the nets that cross it: on the slice of commit da865d4 one M2 overflow
+  # took them off 21 finished nets in the slot table's select logic (the
+  # test mode net among them), none of them touched by the repair, and
+  # their route among the finished wires kept 6 violations beside the
+  # VSS via stacks through two region rip-ups (run make_signoff,
+  # section 14).
+  global_route -end_incremental -allow_congestion
 
   # The route among the finished wires gets 32 iterations. With the
   # default 10 it stopped at 12 violations, still falling through the
