@@ -7,14 +7,24 @@ source flow/lib/route.tcl
 source flow/lib/finish.tcl
 source flow/sor_slice/setup.tcl
 
+# A pass reads a routed stage and its extraction and writes the next
+# stage: route to final by default. A later pass starts from the last
+# one's database (ECO_FROM, ECO_TO, and ECO_NAME for its reports).
+set eco_from route
+set eco_to   final
+set eco_name eco
+foreach {variable name} {eco_from ECO_FROM eco_to ECO_TO eco_name ECO_NAME} {
+  if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+
 set ::clock_tree_built 1
-open_stage $build_dir/route.odb
+open_stage $build_dir/$eco_from.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # The routed stage's SPEF comes from a session of its own (extract.tcl).
-read_parasitics $build_dir/route.spef {ss ff}
-report_stage eco_before
+read_parasitics $build_dir/$eco_from.spef {ss ff}
+report_stage ${eco_name}_before
 
 # ----------------------------------------------------------------------
 # Repair against extracted parasitics
@@ -97,15 +107,15 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   # section 14).
   global_route -end_incremental -allow_congestion
 
-  route_eco $build_dir/reports/eco.drc.rpt $route_adjustments
+  route_eco $build_dir/reports/$eco_name.drc.rpt $route_adjustments
   fill_rows
 }
 
 # ----------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------
-save_stage final
-write_def $build_dir/final.def
+save_stage $eco_to
+write_def $build_dir/$eco_to.def
 
-read_extracted $build_dir/final.spef {ss ff}
-report_stage final
+read_extracted $build_dir/$eco_to.spef {ss ff}
+report_stage $eco_to

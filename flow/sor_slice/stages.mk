@@ -70,10 +70,15 @@ build/sor_slice/final.inputs: build/sor_slice/route.odb $(FLOW_LIB) flow/lib/rou
 # A pin without an access point stops the ECO's route, which then starts
 # again in a new session, as at the top. A retry in the same session began
 # with 2,402 violations and kept 872 after ten iterations (run
-# make_signoff, section 13).
+# make_signoff, section 13). A second pass repairs against the first
+# one's extraction, as at the top: on the slice of commit da865d4 the
+# first pass repaired setup from -25.2 ps to +4.8 ps on its own estimate,
+# and its routed extraction read -2.0 ps (run make_signoff, section 14).
 build/sor_slice/final.odb build/sor_slice/final.def build/sor_slice/final.spef &: build/sor_slice/final.inputs
 	$(call run_stage,sor_slice,extract,STAGE=route $(OPENROAD_RUN) flow/sor_slice/extract.tcl)
-	$(call run_stage,sor_slice,eco,scripts/eco_sessions.sh build/sor_slice/reports/eco.access_pins \
+	$(call run_stage,sor_slice,eco,ECO_TO=eco1 scripts/eco_sessions.sh build/sor_slice/reports/eco.access_pins \
+	  $(OPENROAD_RUN) flow/sor_slice/eco.tcl)
+	$(call run_stage,sor_slice,eco2,ECO_FROM=eco1 ECO_NAME=eco2 scripts/eco_sessions.sh build/sor_slice/reports/eco2.access_pins \
 	  $(OPENROAD_RUN) flow/sor_slice/eco.tcl)
 
 slice-final: build/sor_slice/final.odb
