@@ -3,7 +3,6 @@
 # ======================================================================
 
 source flow/lib/session.tcl
-source flow/lib/finish.tcl
 source flow/sor_slice/setup.tcl
 
 open_stage $build_dir/place.odb
@@ -286,27 +285,6 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------
-# Slow leaves
-# ----------------------------------------------------------------------
-# The builder can leave a leaf buffer far from its sinks. On the slice of
-# commit da865d4 three leaves of zone A drove slot table registers at the
-# slice's south edge (y 4 to 35 um) from up to 62 um away, one from
-# y 66.7 um: 109.4 ps of slew at SS on this stage's estimate, and
-# sign-off's clock check read 111.0 ps at TT on 21 clock pins against
-# its 60 ps (run make_signoff, section 14). Each leaf with pins slower
-# than 45 ps gets buffers beside its sinks, as at the top; this is done
-# before routing, since split buffers routed among finished wires went
-# round the banks (see eco.tcl).
-set slow_leaves [slow_clock_leaves 45.0]
-set split [split_clock_leaves $slow_leaves]
-puts "clock: $split buffers on [dict size $slow_leaves] slow leaves"
-if {$split} {
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 set reports $build_dir/reports
 file mkdir $reports
