@@ -37,9 +37,19 @@ puts [format "eco: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_slack] 
 # again among finished wires, went round the banks (one leaf from 183 to
 # 262 um), and their registers' clocks arrived up to 200 ps after their
 # neighbours' at FF (hold -99.1 ps, run make_signoff, section 3).
+# Instead, the driver of a leaf with clock pins slower than 45 ps moves to
+# its sinks' centre, which adds no stage. On the slice of commit da865d4
+# the tree builder stood the leaf buffers of zone A in one column at
+# x 66.4 um, y 38 to 67 um, and three of them drove slot table
+# registers at the south edge (y 4 to 35 um): sign-off read 111.0 ps at
+# TT on 21 clock pins against its 60 ps. Split at the clock stage
+# instead, the routed slice read -37.1 ps before its ECO, which the ECO
+# could not repair (run make_signoff, section 14).
+set slow_leaves [slow_clock_leaves 45.0]
+puts "eco: [dict size $slow_leaves] clock leaves with pins slower than 45 ps"
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit"
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_leaves]} {
   remove_fillers
 
   set before {}
@@ -47,6 +57,30 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+
+  dict for {name net} $slow_leaves {
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+      }
+    }
+    if {$driver eq "" || !$sinks} { error "eco: clock leaf $name has no driver or no sinks" }
+    if {[$driver getPlacementStatus] ne "PLACED"} { error "eco: clock leaf driver [$driver getName] stands [$driver getPlacementStatus]" }
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    puts [format "eco: leaf %s: driver %s from %.1f %.1f to %.1f %.1f um, %d sinks" $name [$driver getName] \
+      [microns [lindex [$driver getLocation] 0]] [microns [lindex [$driver getLocation] 1]] [microns $x] [microns $y] $sinks]
+    $driver setLocation $x $y
+  }
 
   # Slew is repaired before hold and setup, so that sizing sees the new
   # buffers. On the routed slice of commit 99cc357 this repair buffered 58
@@ -64,7 +98,15 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   # stay put, which the wire clean-up below would miss, so both are left
   # out too. Sizing alone could not mend a routed miss of -96.9 ps between
   # the east zone and channel A (run slice_clock_tree, section 8).
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  # The resizer's rebuffering can stop on a net whose global route it
+  # cannot follow (RSZ-0074, on the second pass of the slice of commit
+  # 7b69969, run make_signoff, section 14); the repair then runs again
+  # without buffering, and any other error stops the stage.
+  if {[catch {repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning} message]} {
+    if {![string match *RSZ-0074* $message]} { error $message }
+    puts "eco: setup repair stopped ($message); again without buffering"
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  }
 
   # Only new and resized cells may move.
   set locked {}
