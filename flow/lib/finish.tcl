@@ -175,13 +175,18 @@ proc route_eco {report adjustments {iterations 10}} {
   if {!$left} return
 
   # A few violations left among finished wires: the nets in each
-  # violation's region (its own nets and those of every cell within 2 um,
-  # then 5 um) lose their wires and are routed again on their guides.
+  # violation's region (its own nets and those of every cell that the
+  # violation's box touches, then of every cell within 2 um, then 5 um)
+  # lose their wires and are routed again on their guides.
   # The top's ECO left one violation after its incremental route, and
   # the whole-top re-route that followed took 45 minutes and left one too
-  # (run top_clock_trunk, section 7).
+  # (run top_clock_trunk, section 7). The round without a margin came
+  # later: on the slice of commit 92815b3 one M3 spacing violation to the
+  # VSS grid was left after ten iterations, and the 246 nets within 2 um
+  # began again at 3,005 violations and stood at 647 after seven more
+  # (run make_signoff, section 14).
   set round 0
-  foreach margin {2.0 5.0} {
+  foreach margin {0.0 2.0 5.0} {
     incr round
     set nets [region_nets $report $margin]
     puts "eco: region rip-up $round, [dict size $nets] nets within $margin um of the violations lose their wires"

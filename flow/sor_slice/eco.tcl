@@ -149,7 +149,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_
   # section 14).
   global_route -end_incremental -allow_congestion
 
-  route_eco $build_dir/reports/$eco_name.drc.rpt $route_adjustments
+  # The route among the finished wires gets 32 iterations, as at the
+  # top: on the slice of commit 92815b3 it fell from 897 to 1 violation
+  # in ten (run make_signoff, section 14).
+  route_eco $build_dir/reports/$eco_name.drc.rpt $route_adjustments 32
   fill_rows
 }
 
