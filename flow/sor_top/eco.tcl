@@ -67,7 +67,7 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   repair_hold -hold_margin 3 -max_buffer_percent 5
 
-  # Memory inputs within 40 ps of their hold limit get a hold cell of
+  # Memory inputs within 20 ps of their hold limit get a hold cell of
   # their own where setup has room for it. The write data pins of refill
   # buffer B, 256 of them clocked about 50 ps after their launching
   # registers at FF, came back a few ps short after every pass, on other
@@ -75,10 +75,12 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   # T7, run make_signoff, section 12); the third pass left 18 within 10 ps,
   # each with more than 150 ps of setup slack. With cells on those 18, the
   # fourth read -3.0 ps on a bit that had stood above 10 ps: a pass moves
-  # the untouched bits by up to 6 ps. With a 20 ps bound, the tenth make
-  # signoff still missed by 4.6 ps on one write data bit after its two
-  # passes, and re-routes moved these paths by up to 26 ps (same
-  # section), so the bound is 40 ps, which takes in the whole class.
+  # the untouched bits by up to 6 ps, hence the 20 ps. A 40 ps bound put
+  # cells on 290 pins, which found no sites by the pins: one HB1xp67
+  # legalized away from write data bit 179 drove 29.4 fF with 690 ps of
+  # slew, and setup fell to -36.5 ps on 10 such pins (top of the twelfth
+  # run's trial, run make_signoff, section 14). A third pass takes up
+  # what the second leaves (stages.mk).
   set macro_pins 0
   foreach memory [block_instances fakeram7*] {
     foreach iterm [$memory getITerms] {
@@ -88,7 +90,7 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
       if {$pin eq ""} continue
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      if {$hold eq "INF" || $hold >= 40.0 || $setup < 60.0} continue
+      if {$hold eq "INF" || $hold >= 20.0 || $setup < 60.0} continue
       set box [$iterm getBBox]
       set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]

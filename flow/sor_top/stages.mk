@@ -81,6 +81,10 @@ top-route: build/sor_top/route.odb
 # final database, DEF and parasitics. A second pass repairs against the
 # first one's extraction: in trial T6e it took setup from -16.0 to
 # -2.5 ps and hold from -7.0 to +3.1 ps (run make_signoff, section 11).
+# A third takes up what the second leaves: the tenth make signoff missed
+# hold by 4.6 ps after two (run make_signoff, section 12), and trial T7f
+# met both only after six. A pass that finds nothing to repair only
+# writes its database again.
 build/sor_top/final.inputs: build/sor_top/route.odb $(TOP_SLICE_VIEWS) $(FLOW_LIB) flow/lib/route.tcl \
   flow/lib/finish.tcl flow/sor_top/setup.tcl flow/sor_top/extract.tcl flow/sor_top/eco.tcl \
   scripts/eco_sessions.sh constraints/sor_top.func.sdc FORCE
@@ -90,7 +94,9 @@ build/sor_top/final.odb build/sor_top/final.def build/sor_top/final.spef &: buil
 	$(call run_stage,sor_top,extract,STAGE=route $(OPENROAD_RUN) flow/sor_top/extract.tcl)
 	$(call run_stage,sor_top,eco,ECO_TO=eco1 scripts/eco_sessions.sh build/sor_top/reports/eco.access_pins \
 	  $(OPENROAD_RUN) flow/sor_top/eco.tcl)
-	$(call run_stage,sor_top,eco2,ECO_FROM=eco1 ECO_NAME=eco2 scripts/eco_sessions.sh build/sor_top/reports/eco2.access_pins \
+	$(call run_stage,sor_top,eco2,ECO_FROM=eco1 ECO_TO=eco2 ECO_NAME=eco2 scripts/eco_sessions.sh build/sor_top/reports/eco2.access_pins \
+	  $(OPENROAD_RUN) flow/sor_top/eco.tcl)
+	$(call run_stage,sor_top,eco3,ECO_FROM=eco2 ECO_NAME=eco3 scripts/eco_sessions.sh build/sor_top/reports/eco3.access_pins \
 	  $(OPENROAD_RUN) flow/sor_top/eco.tcl)
 
 top-final: build/sor_top/final.odb
