@@ -81,25 +81,35 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   # slew, and setup fell to -36.5 ps on 10 such pins (top of the twelfth
   # run's trial, run make_signoff, section 14). A third pass takes up
   # what the second leaves (stages.mk).
+  #
+  # The slices' inputs get the same within 10 ps. The hold repair left
+  # each slice's vin0_valid 5.3 to 8.9 ps short at FF, behind a BUFx3 port
+  # buffer, with 84 to 87 ps of setup slack; 7 slice inputs stood within
+  # 10 ps and 363 within 20 ps (top of the twelfth run's trial after its
+  # first pass, run make_signoff, section 14).
   set macro_pins 0
-  foreach memory [block_instances fakeram7*] {
-    foreach iterm [$memory getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-      set name "[$memory getName]/[[$iterm getMTerm] getName]"
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} continue
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      if {$hold eq "INF" || $hold >= 20.0 || $setup < 60.0} continue
-      set box [$iterm getBBox]
-      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      insert_buffer -load_pins [list $name] -buffer_cell HB1xp67_ASAP7_75t_R -location [list $x $y] \
-        -buffer_name memhold_$macro_pins -net_name memhold_net_$macro_pins
-      incr macro_pins
+  foreach {masters bound prefix} {fakeram7* 20.0 memhold sor_slice 10.0 slicehold} {
+    set count 0
+    foreach macro [block_instances $masters] {
+      foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        set name "[$macro getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "INF" || $hold >= $bound || $setup < 60.0} continue
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -load_pins [list $name] -buffer_cell HB1xp67_ASAP7_75t_R -location [list $x $y] \
+          -buffer_name ${prefix}_$macro_pins -net_name ${prefix}_net_$macro_pins
+        incr macro_pins
+        incr count
+      }
     }
+    puts "eco: $count input pins of $masters get a hold cell of their own"
   }
-  puts "eco: $macro_pins memory input pins get a hold cell of their own"
 
   # Only new and resized cells may move.
   set locked {}
