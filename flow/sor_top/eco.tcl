@@ -17,6 +17,14 @@ foreach {variable name} {eco_from ECO_FROM eco_to ECO_TO eco_name ECO_NAME} {
   if {[info exists ::env($name)]} { set $variable $::env($name) }
 }
 
+# The instance that drives a net, or "" where a port drives it.
+proc driver_instance {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set ::clock_tree_built 1
 open_stage $build_dir/$eco_from.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -87,29 +95,55 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   # buffer, with 84 to 87 ps of setup slack; 7 slice inputs stood within
   # 10 ps and 363 within 20 ps (top of the twelfth run's trial after its
   # first pass, run make_signoff, section 14).
-  set macro_pins 0
+  # Every pin's slacks are read before the first cell goes in: after an
+  # insertion the timer reads the nets around it from the incremental
+  # global route's estimate, and on the trial of the twelfth run the
+  # slice inputs read that way put 284 pins within 10 ps where the
+  # extraction had 7.
+  set candidates {}
   foreach {masters bound prefix} {fakeram7* 20.0 memhold sor_slice 10.0 slicehold} {
-    set count 0
     foreach macro [block_instances $masters] {
       foreach iterm [$macro getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        # Clock pins never get one: the trial of the twelfth run read a
+        # hold slack of 4.7 ps on u_slice0/clk.
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getNet] getSigType] eq "CLOCK" ||
+            [[$iterm getMTerm] getName] in {clk reg_clk}} continue
         set name "[$macro getName]/[[$iterm getMTerm] getName]"
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
         if {$hold eq "INF" || $hold >= $bound || $setup < 60.0} continue
-        set box [$iterm getBBox]
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        insert_buffer -load_pins [list $name] -buffer_cell HB1xp67_ASAP7_75t_R -location [list $x $y] \
-          -buffer_name ${prefix}_$macro_pins -net_name ${prefix}_net_$macro_pins
-        incr macro_pins
-        incr count
+        lappend candidates [list $prefix $name $iterm $hold $setup]
       }
     }
-    puts "eco: $count input pins of $masters get a hold cell of their own"
   }
+  set macro_pins 0
+  set counts {memhold 0 slicehold 0}
+  foreach candidate $candidates {
+    lassign $candidate prefix name iterm hold setup
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    # A slice's pins lie on its edge, where a cell at the pin stands over
+    # the slice and the incremental global route stopped on it (GRT-0232,
+    # trial of the twelfth run); its hold cell goes beside the net's
+    # driver in the channel.
+    if {$prefix eq "slicehold"} {
+      set driver [driver_instance [$iterm getNet]]
+      if {$driver eq ""} { error "eco: slice input $name has no driving cell" }
+      lassign [$driver getLocation] x y
+      set x [microns $x]
+      set y [microns $y]
+      puts [format "eco: hold cell for %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+    }
+    insert_buffer -load_pins [list $name] -buffer_cell HB1xp67_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name ${prefix}_$macro_pins -net_name ${prefix}_net_$macro_pins
+    incr macro_pins
+    dict incr counts $prefix
+  }
+  puts "eco: [dict get $counts memhold] memory input pins and [dict get $counts slicehold] slice input pins get a hold cell of their own"
 
   # Only new and resized cells may move.
   set locked {}
