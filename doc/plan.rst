@@ -380,11 +380,15 @@ which must not reach inside the design.
      - ``sor_spill_engine`` scans the slot table, so every victim holds a
        slot. Rule 3 takes only RESIDENT slots (``sample_resident``), which
        turn DRAINING at the first pop (``slot_start`` of
-       ``sor_drain_engine``), and skips ``sample_head``. The scan counts
-       every age from the head tag at its start (``scan_head``). A patch
-       that opens, or whose DONE goes, in a slot that the scan has passed
-       and that beats the candidate of its rule sets ``open_overtaken`` or
-       ``resident_overtaken``. ``victim_ok`` drops a victim that changed
+       ``sor_drain_engine``), and skips ``sample_head``. Every age, the
+       sampled slot's as well as the candidates', is counted from the
+       present ``head_tag_reg``, so each comparison takes its ages from
+       one head, and a patch that starts after the head has moved, up to
+       255 tags after it, ranks after every earlier patch. A patch that
+       opens, or whose DONE goes, in a slot that the scan has passed and
+       that beats the candidate of its rule sets ``open_overtaken`` or
+       ``resident_overtaken``, and so does a patch that opens in a
+       candidate's slot, since the candidate has then left. ``victim_ok`` drops a victim that changed
        before its request, and ``victim_named`` sends the request only
        while the victim still holds the state of its rule, is not the
        present head (rules 2 and 3) and no later patch has overtaken it;

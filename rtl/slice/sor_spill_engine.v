@@ -110,7 +110,6 @@ module sor_spill_engine #(
   reg  [3:0]   state;
   reg  [5:0]   scan_index;
   reg  [5:0]   slot_pointer;
-  reg  [7:0]   scan_head;
   reg  [1:0]   victim_rule;
   reg          open_overtaken;
   reg          resident_overtaken;
@@ -137,11 +136,9 @@ module sor_spill_engine #(
   reg          oldest_valid;
   reg  [5:0]   oldest_slot;
   reg  [7:0]   oldest_tag;
-  reg  [7:0]   oldest_age;
   reg          latest_valid;
   reg  [5:0]   latest_slot;
   reg  [7:0]   latest_tag;
-  reg  [7:0]   latest_age;
   reg          head_found;
   reg          head_open;
   reg  [5:0]   head_slot;
@@ -165,11 +162,15 @@ module sor_spill_engine #(
   reg          credit_in;
 
   wire [7:0]   age;
+  wire [7:0]   oldest_age;
+  wire [7:0]   latest_age;
   wire         sample_head;
   wire         needed;
   wire [7:0]   alloc0_age;
   wire [7:0]   alloc1_age;
   wire [7:0]   done_age;
+  wire         oldest_reused;
+  wire         latest_reused;
   wire         alloc0_beats;
   wire         alloc1_beats;
   wire         done_beats;
@@ -199,10 +200,17 @@ module sor_spill_engine #(
   // Victim scan
   // ====================================================================
 
-  // Ages of one scan count from the head tag at its start. The head can
-  // move during the scan, which leaves the order of the other patches
-  // as it was.
-  assign age = sample_tag - scan_head;
+  // Every age is counted from the present head tag, the candidates' as
+  // well as the sampled slot's, so that each comparison takes both ages
+  // from one head. A patch in the slice lies within 255 tags after the
+  // present head, so its age is its place in sequence, and a patch that
+  // starts after the head has moved, up to 255 tags after it, is younger
+  // than every patch before it. The order of two patches does not change
+  // while the head moves, so a candidate kept from earlier in the scan
+  // stays in its place.
+  assign age = sample_tag - head_tag;
+  assign oldest_age = oldest_tag - head_tag;
+  assign latest_age = latest_tag - head_tag;
   assign sample_head = age == 8'd0;
   assign needed = below_low_water | wait_any;
 
@@ -282,10 +290,15 @@ module sor_spill_engine #(
   // A patch that opens, or whose DONE goes, after the scan has passed its
   // slot and that beats the candidate of its rule overtakes the choice.
   // The request then goes only if the four rules still name the victim,
-  // else the engine scans again.
-  assign alloc0_age = alloc0_tag - scan_head;
-  assign alloc1_age = alloc1_tag - scan_head;
-  assign done_age = done_tag - scan_head;
+  // else the engine scans again. A patch that opens in a candidate's slot
+  // shows that the candidate has left; it may carry the candidate's tag,
+  // 256 later in sequence, so it overtakes the choice too.
+  assign alloc0_age = alloc0_tag - head_tag;
+  assign alloc1_age = alloc1_tag - head_tag;
+  assign done_age = done_tag - head_tag;
+
+  assign oldest_reused = oldest_valid & ((alloc0 & (alloc0_slot == oldest_slot)) | (alloc1 & (alloc1_slot == oldest_slot)));
+  assign latest_reused = latest_valid & ((alloc0 & (alloc0_slot == latest_slot)) | (alloc1 & (alloc1_slot == latest_slot)));
 
   assign alloc0_beats = alloc0 & ((state == SCAN) ? (alloc0_slot <= scan_index) : (state != IDLE)) &
                         (alloc0_age != 8'd0) & (~oldest_valid | (alloc0_age < oldest_age));
@@ -365,7 +378,6 @@ module sor_spill_engine #(
       state <= IDLE;
       scan_index <= 6'd0;
       slot_pointer <= 6'd0;
-      scan_head <= 8'd0;
       victim_rule <= RULE_OLDEST;
       open_overtaken <= 1'b0;
       resident_overtaken <= 1'b0;
@@ -376,11 +388,9 @@ module sor_spill_engine #(
       oldest_valid <= 1'b0;
       oldest_slot <= 6'd0;
       oldest_tag <= 8'd0;
-      oldest_age <= 8'd0;
       latest_valid <= 1'b0;
       latest_slot <= 6'd0;
       latest_tag <= 8'd0;
-      latest_age <= 8'd0;
       head_found <= 1'b0;
       head_open <= 1'b0;
       head_slot <= 6'd0;
@@ -395,13 +405,11 @@ module sor_spill_engine #(
         oldest_valid <= 1'b1;
         oldest_slot <= sample_slot;
         oldest_tag <= sample_tag;
-        oldest_age <= age;
       end
       if (sample_valid & sample_resident & ~sample_head & (~latest_valid | (age > latest_age))) begin
         latest_valid <= 1'b1;
         latest_slot <= sample_slot;
         latest_tag <= sample_tag;
-        latest_age <= age;
       end
       if (sample_valid & (sample_open | sample_resident) & sample_head) begin
         head_found <= 1'b1;
@@ -410,9 +418,9 @@ module sor_spill_engine #(
         head_seen <= sample_tag;
       end
 
-      if (alloc0_beats | alloc1_beats)
+      if (alloc0_beats | alloc1_beats | oldest_reused)
         open_overtaken <= 1'b1;
-      if (done_beats)
+      if (done_beats | latest_reused)
         resident_overtaken <= 1'b1;
 
       case (state)
@@ -420,7 +428,6 @@ module sor_spill_engine #(
           if (needed) begin
             scan_index <= 6'd0;
             slot_pointer <= 6'd0;
-            scan_head <= head_tag;
             open_overtaken <= 1'b0;
             resident_overtaken <= 1'b0;
             oldest_valid <= 1'b0;
