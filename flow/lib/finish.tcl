@@ -102,8 +102,11 @@ proc slew_violators {} {
 }
 
 # Pins that repair_design leaves over their slew limit get a buffer of
-# their own, one a net: input pins behind a buffer at their centroid, and
-# the loads of an output pin behind a buffer beside its driver. On trial
+# their own, one a net: input pins behind a buffer halfway from the
+# net's driver to their centroid, and the loads of an output pin behind a
+# buffer beside its driver. A buffer at the far pins left the driver the
+# whole wire and the buffer's input as well: on the twelfth make
+# signoff's top, such a buffer's input read 354 ps at SS in sign-off. On trial
 # T6e's second ECO pass repair_design found 5 such nets and changed none
 # of them: 27 scan enable pins of the memory response registers stayed
 # over at FF, on a net of 85 loads over 30 um, and an INVx1 driving a
@@ -145,8 +148,18 @@ proc split_slow_nets {pin_names} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set x [microns [expr {$sum_x / [llength $members]}]]
-    set y [microns [expr {$sum_y / [llength $members]}]]
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    foreach iterm [[[lindex $members 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        set x [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+        set y [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+        break
+      }
+    }
+    set x [microns $x]
+    set y [microns $y]
     insert_buffer -load_pins [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
       -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] -buffer_name slewbuf_$count -net_name slewnet_$count
     puts [format "slew: %d pins of net %s behind a buffer at %.1f %.1f" [llength $members] $net_name $x $y]
