@@ -49,7 +49,40 @@ set slow_leaves [slow_clock_leaves 45.0]
 puts "eco: [dict size $slow_leaves] clock leaves with pins slower than 45 ps"
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit"
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_leaves]} {
+
+# Two tree buffers in neighbouring rows, within 1 um of each other, draw
+# their current from one point of the rail between the rows. On the slice
+# of commit 07d02c5 two BUFx16f of zone B's third level stood so at
+# x 116.0 um, y 78.8 and 79.1 um, and sign-off read a drop of 0.47% there
+# against the 0.40% limit, with 0.31% or less anywhere else on VDD in the
+# flow's map. The second of each such pair moves two rows further away.
+proc stacked_clock_buffers {block} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach [ord::microns_to_dbu 1.0]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [list [$inst getName] $inst]
+    }
+  }
+  set buffers [lmap pair [lsort -index 0 $buffers] {lindex $pair 1}]
+  set moves {}
+  foreach first $buffers {
+    lassign [$first getLocation] first_x first_y
+    foreach second $buffers {
+      if {[string compare [$second getName] [$first getName]] <= 0} continue
+      lassign [$second getLocation] second_x second_y
+      if {abs($second_y - $first_y) != $row_height || abs($second_x - $first_x) >= $reach} continue
+      set step [expr {$second_y > $first_y ? 2 * $row_height : -2 * $row_height}]
+      dict set moves [$second getName] [list $second $second_x [expr {$second_y + $step}] [$first getName]]
+    }
+  }
+  return $moves
+}
+set stacked [stacked_clock_buffers $block]
+puts "eco: [dict size $stacked] tree buffers stacked over another's rail"
+
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_leaves] || [dict size $stacked]} {
   remove_fillers
 
   set before {}
@@ -80,6 +113,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_
     puts [format "eco: leaf %s: driver %s from %.1f %.1f to %.1f %.1f um, %d sinks" $name [$driver getName] \
       [microns [lindex [$driver getLocation] 0]] [microns [lindex [$driver getLocation] 1]] [microns $x] [microns $y] $sinks]
     $driver setLocation $x $y
+  }
+
+  set core [$block getCoreArea]
+  dict for {name move} $stacked {
+    lassign $move inst x y partner
+    if {$y < [$core yMin] || $y + [[$inst getMaster] getHeight] > [$core yMax]} {
+      error "eco: no row two rows from $partner for $name"
+    }
+    puts [format "eco: tree buffer %s from %.2f %.2f to %.2f %.2f um, off the rail of %s" $name \
+      [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]] [microns $x] [microns $y] $partner]
+    $inst setLocation $x $y
   }
 
   # Slew is repaired before hold and setup, so that sizing sees the new
@@ -122,6 +166,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  puts "eco: [dict size [stacked_clock_buffers $block]] tree buffers stacked over another's rail after legalization"
 
   # The router keeps existing wires, so every net of a new, resized or
   # moved cell loses its wire and is routed again.
