@@ -55,7 +55,8 @@ puts "eco: $slew_misses pins over their slew limit"
 # of commit 07d02c5 two BUFx16f of zone B's third level stood so at
 # x 116.0 um, y 78.8 and 79.1 um, and sign-off read a drop of 0.47% there
 # against the 0.40% limit, with 0.31% or less anywhere else on VDD in the
-# flow's map. The second of each such pair moves two rows further away.
+# flow's map. The second of each such pair, or the first where the
+# second stands FIRM, moves two rows further away.
 proc stacked_clock_buffers {block} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set reach [ord::microns_to_dbu 1.0]
@@ -73,8 +74,17 @@ proc stacked_clock_buffers {block} {
       if {[string compare [$second getName] [$first getName]] <= 0} continue
       lassign [$second getLocation] second_x second_y
       if {abs($second_y - $first_y) != $row_height || abs($second_x - $first_x) >= $reach} continue
-      set step [expr {$second_y > $first_y ? 2 * $row_height : -2 * $row_height}]
-      dict set moves [$second getName] [list $second $second_x [expr {$second_y + $step}] [$first getName]]
+      # The trunk's buffers stand FIRM, so their partner moves
+      set mover $second
+      set partner $first
+      if {[$mover getPlacementStatus] ne "PLACED"} {
+        set mover $first
+        set partner $second
+      }
+      if {[$mover getPlacementStatus] ne "PLACED"} continue
+      lassign [$mover getLocation] x y
+      set step [expr {$y > [lindex [$partner getLocation] 1] ? 2 * $row_height : -2 * $row_height}]
+      dict set moves [$mover getName] [list $mover $x [expr {$y + $step}] [$partner getName]]
     }
   }
   return $moves
