@@ -129,12 +129,14 @@ class Phase:
         word = make_vertex(tag, index, last, rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(47))
         self.case.streams[stream].append(Entry(word, seq, wait, delay, gate))
 
-    def patch(self, stream, count, seq=None, gate=0, delay=0, gap=None, middle=None, last=True, dropped=False):
+    def patch(self, stream, count, seq=None, gate=0, delay=0, gap=None, middle=None, last=True, dropped=False,
+              after=None):
         """Append one patch to a stream and return its sequence number.
 
         gap(index) gives idle cycles ahead of each later vertex. middle is (index, gate)
         to hold one later vertex behind a gate. dropped marks a patch that loses its tag
-        to another patch that completed first.
+        to another patch that completed first. after is a beat that the first vertex
+        waits for in place of the window, and must not come before the window's beat.
         """
         seq = self.take_seq(seq)
         tag = seq % 256
@@ -142,7 +144,8 @@ class Phase:
             self.dropped.add((stream, len(self.case.streams[stream])))
         for index in range(count):
             if index == 0:
-                self.vertex(stream, tag, 0, last and count == 1, seq, delay, gate, self.window(seq))
+                wait = self.window(seq) if after is None else after
+                self.vertex(stream, tag, 0, last and count == 1, seq, delay, gate, wait)
                 continue
             hold = middle[1] if middle and middle[0] == index else 0
             pause = gap(index) if gap else 0
@@ -793,6 +796,9 @@ def case_spill():
 
     # Victims named while the head moves
     moving_head_phase(case, 13)
+
+    # Patch opening a whole window past the head at which the choice began
+    window_edge_phase(case, 30)
     return case
 
 
@@ -860,6 +866,90 @@ def moving_head_phase(case, flag):
             phase.patch((2, 3, 6, 7)[offset], 1, seq=seq, delay=1)
     case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
     case.step(STEP_VICTIMS, 0, len(rounds))
+    case.step(STEP_WRITE, LOW_WATER, 8)
+
+
+# Cycles from the go flag to the offer of the vertex that starts slice 0's choice
+EDGE_LEAD = 16
+
+# Head released after the go flag, in cycles. It then leaves about 2, 6 and 10
+# cycles after slice 0 has started its choice.
+EDGE_DELAYS = (1, 5, 9)
+EDGE_ROUNDS = tuple((whole, delay) for whole in (False, True) for delay in EDGE_DELAYS)
+
+# Low-water mark of the phase. Slice 0 holds 64 - EDGE_WATER pages before the trigger.
+EDGE_WATER = 32
+
+
+def window_edge_phase(case, flag):
+    """Slice 0 holds A, the first patch behind a late one, in its lowest slot and two
+    complete patches in its highest, on all the pages the low-water mark leaves free.
+    The last vertex of the second complete patch takes one page more and starts the
+    choice, and the head and 81 one-vertex patches of the other slices then leave one
+    a cycle. B, 257 after the head at the start of the choice, opens on stream 1 once
+    the head has passed the patch after it, in a slot the scan has not reached yet.
+    B's tag follows that head's tag, so B is the oldest patch only to a scan that
+    counts ages from the head it started with. The victim is A while A and B are open,
+    and B when both are sent whole, since B's DONE goes before the choice can end."""
+    phase = case.phase(reset=False, flags=FLAG_VICTIM)
+    case.label("patch opening a window past the choice's head")
+    case.step(STEP_MEMORY, 0, memory(MEMORY_READY, 10, 30))
+    case.step(STEP_WRITE, LOW_WATER, EDGE_WATER)
+    spills = len(EDGE_ROUNDS) + sum(whole for whole, _ in EDGE_ROUNDS)
+    for number, (whole, delay) in enumerate(EDGE_ROUNDS):
+        go = flag + number
+        previous = End(phase.next_seq - 1) if phase.next_seq > phase.first_seq else 0
+        case.step(STEP_WAIT_BEAT, 0, previous)
+        case.step(STEP_CYCLES, 0, 20)
+        case.step(STEP_QUIET, 0, 100)
+        case.step(STEP_RELEASE, go)
+
+        # The mark goes just ahead of the trigger vertex, so that the judged window
+        # opens after B's DONE and a complete patch before B cannot pass for the victim.
+        case.step(STEP_CYCLES, 0, EDGE_LEAD)
+        case.step(STEP_MARK)
+        released = case.gate(GATE_FLAG, go)
+
+        head = phase.next_seq
+        stop = head + AHEAD + 1
+        oldest, big, trigger, late = stop + 1, stop + 2, stop + 3, head + 257
+
+        # Head and the patches ahead of slice 0's
+        phase.patch(4, 1, seq=head, gate=released, delay=delay)
+        streams = ((2, 3), (5,), (6, 7))
+        started = set()
+        for offset, seq in enumerate(range(head + 1, stop)):
+            slice_streams = streams[offset % 3]
+            stream = slice_streams[offset // 3 % len(slice_streams)]
+            phase.patch(stream, 1, seq=seq, after=previous if stream not in started else None,
+                        delay=1 if stream in started else 0)
+            started.add(stream)
+
+        # The delay field holds 8 bits, so 255 cycles is the longest wait after a gate.
+        # The late patch stops the walker, so that slice 0's patches are not claimed.
+        phase.patch(5, 1, seq=stop, gate=released, delay=255)
+
+        # Slice 0 on 3 + 16 + 13 pages, then the trigger vertex on a new page
+        held, pause = (None, None) if whole else ((39, released), lambda index: 255 if index == 39 else 0)
+        phase.patch(0, 40, seq=oldest, after=previous, middle=held, gap=pause)
+        phase.patch(1, 256, seq=big, after=previous)
+        phase.patch(1, 209, seq=trigger, delay=1, middle=(208, released),
+                    gap=lambda index: EDGE_LEAD if index == 208 else 0)
+
+        # First patch past the window of the choice's head
+        held, pause = (None, None) if whole else ((3, released), lambda index: 255 if index == 3 else 0)
+        phase.patch(1, 4, seq=late, middle=held, gap=pause)
+
+        # Rest of the window, paced so that no slice spills
+        fillers = (2, 3, 4, 5, 6, 7)
+        for offset, seq in enumerate(range(trigger + 1, late)):
+            phase.patch(fillers[offset % 6], 1, seq=seq, after=End(trigger) if offset < 6 else None, delay=5)
+    case.step(STEP_WAIT_BEAT, 0, End(phase.next_seq - 1))
+
+    # A spilled frees three pages. B frees one, which leaves slice 0 below the mark,
+    # so the latest complete patch before B follows it.
+    case.step(STEP_VICTIMS, 0, spills)
+    case.step(STEP_PHASE_SPILLS, 0, spills)
     case.step(STEP_WRITE, LOW_WATER, 8)
 
 
