@@ -175,3 +175,68 @@ slot is free, so when the freed slot comes back at an even interval the
 tie-break stands the same way each time and the same stream wins it. The
 slot table is not changed here, since the mend adds no other change; the
 starvation is listed among the known weaknesses.
+
+5 Ages from the present head
+============================
+
+The mend of section 2 counted every age of a choice from the head tag
+latched at the scan's start. A patch that starts after the head has moved
+past that tag, up to 255 tags after the new head, has a tag between the
+latched head and the present one, so its age read small although it is
+the youngest in sequence. Rule 2 and the allocation check took it for
+the oldest patch, rule 3 and the DONE check for the earliest, and the
+head test for the head when its tag equalled the latched one. The RTL of
+commit 4c3a5e0 named the right patch in that case.
+
+Commit 07d02c5 counts every age, the sampled slot's as well as the
+candidates', from the present ``head_tag_reg``. The order of the patches
+in a slice does not change while the head moves, so candidates kept from
+earlier in the scan stay in their place, and a patch that starts after
+the head has moved ranks after every earlier one. The stored ages are
+gone, and the slice synthesized to 24,389 cells against 24,894 (flow
+synthesis, SS). A candidate that leaves during the choice can have its
+slot taken by a patch that carries its tag 256 later in sequence; such
+an allocation now overtakes the choice as well.
+
+The ``spill`` run gained ``window_edge_phase`` (commit 795753e), six
+rounds in which slice 0 holds an open patch A in its lowest slot and two
+complete patches in its highest, one page short of its low-water mark of
+32, while the head and 81 one-vertex patches of the other slices wait. A
+last vertex that takes one page more starts the choice, the head leaves
+about 2, 6 or 10 cycles later, and patch B, 257 after the head at the
+choice's start, opens as soon as the window allows, in slot 29, which the
+scan has not reached. With A and B open the victim must be A, and with
+both sent whole and B's DONE taken before the judged window opens, it
+must be B. On the RTL of commit ce21cea the run fails in its first round:
+
+::
+
+    BENCH FAIL case patch opening a window past the choice's head: slice 0
+    wrote tag 250 to memory, the victim rules name tag 76 (cycles 28502 to
+    28549, head 26 to 73)
+
+Built one round at a time, every round fails there, the open rounds on
+tag 250 for 76 and the whole rounds on tag 78 for 250. On commit 07d02c5
+the phase judges 9 victims, each the only patch named, and the twelve
+runs pass (10.1 s of simulation). The victim oracle's counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice RTL, bench of commit 795753e
+     - Requests
+     - Misnamed
+   * - ce21cea (``tests/oracle/victim_oracle.sh ce21cea``)
+     - 1,791
+     - 1 (``spill``, tag 250 for 76, head 30), and the ``spill`` run fails
+   * - 07d02c5
+     - 1,797
+     - 0
+
+The phase depends on the slice's latencies: in a sweep of the head's
+delay, the open rounds catch the fault for delays of 0 to 27 cycles and
+the whole rounds for 0 to 18, and from 24 cycles on the RTL of commit
+ce21cea passes. Nothing in the bench checks that B opened during the
+choice, so a later change of the pipeline could leave a round that no
+longer provokes the fault without failing it.
