@@ -21,11 +21,15 @@ FLOW_LIB  = flow/lib/platform.tcl flow/lib/session.tcl flow/lib/scan.tcl flow/li
 # A stage runs again when the content of its inputs changes, not their
 # dates. Each stage depends on a list of input digests that is rewritten
 # only when a digest differs.
+# The slice's IR ECO and the top's build are two make calls at once, and
+# both fingerprint the slice's stages, so each writes a file of its own
+# before the rename. With one shared file, two writers once left a stage's
+# fingerprint empty, and both calls rebuilt the slice from its placement.
 define fingerprint
 	@mkdir -p $(dir $@) $(dir $@)logs
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "settings $(SETTINGS)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	  sha256sum $(filter-out FORCE,$^) > $$new && echo "settings $(SETTINGS)" >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Runs a stage with its log; the log's tail is shown when it fails.

@@ -304,6 +304,17 @@ layout runs or by reading, and are not resolved yet.
   certain in a cycle counts both ways. `make oracle` checks every request
   inside the slices, but only in a Verilator build with the monitor
   inserted, not in sign-off's bench.
+* The `spill` run's window-edge phase provokes a choice that a patch
+  opening 257 after the head overtakes only for the slice's present
+  latencies: with the head leaving 24 or more cycles after the choice
+  starts, the RTL that counted ages from the scan's first head passes it,
+  and nothing in the bench checks that the patch opened during the choice
+  (run `spill_engine`, section 5).
+* `tests/gen_cases.py` does not check the width of a vertex's delay
+  field (8 bits). The `spill` run's moving-head phase asks for delays of
+  300 and 450 cycles, which spill into the gate field, so its stop
+  patches are not held behind the phase's go flag as its description
+  says; the phase still fails on the RTL it was written against.
 
 * The global router's incremental mode, which every repair on global
   routes and every ECO uses, can stop with GRT-0228 or GRT-0229 (an edge's
