@@ -125,7 +125,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_
     $driver setLocation $x $y
   }
 
+  # The cells beside a moved buffer's new place may move aside for it.
+  # With them held, the legalizer put the buffer back on its old site, the
+  # nearest free one (slice of commit 179d9d5).
   set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set make_room {}
   dict for {name move} $stacked {
     lassign $move inst x y partner
     if {$y < [$core yMin] || $y + [[$inst getMaster] getHeight] > [$core yMax]} {
@@ -134,6 +139,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_
     puts [format "eco: tree buffer %s from %.2f %.2f to %.2f %.2f um, off the rail of %s" $name \
       [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]] [microns $x] [microns $y] $partner]
     $inst setLocation $x $y
+    lappend make_room [list $inst $x $y]
   }
 
   # Slew is repaired before hold and setup, so that sizing sees the new
@@ -162,11 +168,20 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || [dict size $slow_
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
   }
 
-  # Only new and resized cells may move.
+  # Only new and resized cells may move, and those beside a moved tree
+  # buffer's new place.
+  set reach [ord::microns_to_dbu 3.0]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set beside 0
+    foreach room $make_room {
+      lassign $room buffer buffer_x buffer_y
+      if {$inst ne $buffer && abs($x - $buffer_x) < $reach && abs($y - $buffer_y) < 2 * $row_height} { set beside 1 }
+    }
+    if {$beside} continue
     if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
