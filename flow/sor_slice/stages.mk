@@ -64,7 +64,7 @@ slice-route: build/sor_slice/route.odb
 # Last repairs on the routed slice, against extracted parasitics
 build/sor_slice/final.inputs: build/sor_slice/route.odb $(FLOW_LIB) flow/lib/route.tcl \
   flow/lib/finish.tcl flow/sor_slice/setup.tcl flow/sor_slice/extract.tcl flow/sor_slice/eco.tcl \
-  scripts/eco_sessions.sh constraints/sor_slice.func.sdc FORCE
+  flow/sor_slice/stages.mk scripts/eco_sessions.sh constraints/sor_slice.func.sdc FORCE
 	$(fingerprint)
 
 # A pin without an access point stops the ECO's route, which then starts
@@ -74,11 +74,18 @@ build/sor_slice/final.inputs: build/sor_slice/route.odb $(FLOW_LIB) flow/lib/rou
 # one's extraction, as at the top: on the slice of commit da865d4 the
 # first pass repaired setup from -25.2 ps to +4.8 ps on its own estimate,
 # and its routed extraction read -2.0 ps (run make_signoff, section 14).
+# A third takes up what the second leaves: on the slice of commit e746b45
+# the second pass's repair met the slew limit on its own estimate, and
+# sign-off read 342 ps against 320 at SS on one scan enable pin of a
+# clock gate (run make_signoff, section 15). A pass that finds nothing to
+# repair only writes its database again.
 build/sor_slice/final.odb build/sor_slice/final.def build/sor_slice/final.spef &: build/sor_slice/final.inputs
 	$(call run_stage,sor_slice,extract,STAGE=route $(OPENROAD_RUN) flow/sor_slice/extract.tcl)
 	$(call run_stage,sor_slice,eco,ECO_TO=eco1 scripts/eco_sessions.sh build/sor_slice/reports/eco.access_pins \
 	  $(OPENROAD_RUN) flow/sor_slice/eco.tcl)
-	$(call run_stage,sor_slice,eco2,ECO_FROM=eco1 ECO_NAME=eco2 scripts/eco_sessions.sh build/sor_slice/reports/eco2.access_pins \
+	$(call run_stage,sor_slice,eco2,ECO_FROM=eco1 ECO_TO=eco2 ECO_NAME=eco2 scripts/eco_sessions.sh build/sor_slice/reports/eco2.access_pins \
+	  $(OPENROAD_RUN) flow/sor_slice/eco.tcl)
+	$(call run_stage,sor_slice,eco3,ECO_FROM=eco2 ECO_NAME=eco3 scripts/eco_sessions.sh build/sor_slice/reports/eco3.access_pins \
 	  $(OPENROAD_RUN) flow/sor_slice/eco.tcl)
 
 slice-final: build/sor_slice/final.odb
