@@ -72,7 +72,16 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   # the path from mem_rsp_valid into the response gate's enable at -3.9 ps
   # where this session read +6.8 ps (trial T7, run make_signoff,
   # section 12).
-  repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  # The resizer's rebuffering can stop on a net whose global route it
+  # cannot follow (RSZ-0074): the top's IR ECO of the thirteenth make
+  # signoff stopped so (run make_signoff, section 15), as the slice's ECO
+  # had. The repair then runs again without buffering, and any other
+  # error stops the stage.
+  if {[catch {repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning} message]} {
+    if {![string match *RSZ-0074* $message]} { error $message }
+    puts "eco: setup repair stopped ($message); again without buffering"
+    repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  }
   repair_hold -hold_margin 3 -max_buffer_percent 5
 
   # Memory inputs within 20 ps of their hold limit get a hold cell of
