@@ -213,3 +213,21 @@ make_signoff,sor_slice,eleventh_run_place_da865d4,1.3,,-1.2,,,
 make_signoff,sor_slice,eleventh_run_clock_da865d4,9.7,,10.0,,,
 make_signoff,sor_slice,eleventh_run_route_repair_da865d4,-1.5,,10.0,,0,
 make_signoff,sor_slice,eleventh_run_eco_before_da865d4,-25.2,,5.7,,,
+make_signoff,sor_slice,thirteenth_run_place_61f63f7,15.1,0.0,-1.2,,,3667.7
+make_signoff,sor_slice,thirteenth_run_clock_61f63f7,9.1,0.0,9.5,,,3893.6
+make_signoff,sor_slice,thirteenth_run_route_global_61f63f7,-93.9,-7697.9,3.8,,,3893.6
+make_signoff,sor_slice,thirteenth_run_route_repair_61f63f7,-42.4,-182.4,10.0,,,3991.4
+make_signoff,sor_slice,thirteenth_run_eco_before_61f63f7,-101.3,-1143.6,3.6,,,8876.0
+make_signoff,sor_slice,thirteenth_run_eco1_61f63f7,6.9,0.0,3.6,,,8876.0
+make_signoff,sor_slice,thirteenth_run_final_61f63f7,6.9,0.0,3.6,,,8876.0
+make_signoff,sor_top,thirteenth_run_place_61f63f7,9.7,0.0,3.3,,,5676.8
+make_signoff,sor_top,thirteenth_run_clock_61f63f7,9.6,0.0,-12.3,,,6543.4
+make_signoff,sor_top,thirteenth_run_route_global_61f63f7,-59.2,-3994.4,-26.0,,,6543.4
+make_signoff,sor_top,thirteenth_run_route_repair_61f63f7,5.7,0.0,10.0,,,6870.5
+make_signoff,sor_top,thirteenth_run_eco_before_61f63f7,-22.3,-481.0,-3.5,,,14453.0
+make_signoff,sor_top,thirteenth_run_eco1_61f63f7,-10.0,-10.0,-5.5,,,14453.0
+make_signoff,sor_top,thirteenth_run_final_61f63f7,12.1,0.0,3.0,,,14453.0
+make_signoff,sor_slice,slice_1c2ed79_eco_before,-101.3,-1143.6,3.6,,,8876.0
+make_signoff,sor_slice,slice_1c2ed79_eco1,2.3,0.0,3.7,,,8876.0
+make_signoff,sor_slice,slice_1c2ed79_eco2,8.9,0.0,3.7,,,8876.0
+make_signoff,sor_slice,slice_1c2ed79_final,8.9,0.0,3.7,,,8876.0

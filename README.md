@@ -8,174 +8,96 @@ read back in their turn. The block is built in ASAP7 at 1.06 GHz (943 ps) as
 four hardened slices (`sor_slice`) and a top (`sor_top`) with 20 SRAM
 macros.
 
-![Routed top, trial T7f](runs/top_t7e_final.png)
+![Routed top, thirteenth make signoff](runs/top_final.png)
 
-The routed top of trial T7f (run `make_signoff`, section 12; drawn by
-`scripts/gds_png.py` from its GDS, M2 to M7): the four slices in two
-columns, west R0 and east MY, either side of the 80 um spine with the
-patch directory, the spill directory and the two refill buffers.
+The routed top of the thirteenth `make signoff` (run `make_signoff`,
+section 15; drawn by `scripts/gds_png.py` from its GDS, M2 to M7): the
+four slices in two columns, west R0 and east MY, either side of the 80 um
+spine with the patch directory, the spill directory and the two refill
+buffers.
 
 ## Release and status
 
 Release 1.0 has not been made, and the design is not signed off.
 
-The slice's spill engine was mended in commits 10c0150 to da865d4: a
-slice spills only when a vertex finds no free slot or page for it or its
-free pages fall below `LOW_WATER`, and its SPILL_REQ names the victim
-that the four rules of the interface specification (section 5.4) name in
-the cycle it is sent (run `spill_engine`). The bench checks both at the
-ports in the `full`, `spill`, `release` and `links` runs, and `make
-oracle` checks every request against the rules inside the slices.
+The slice's spill engine spills only when a vertex finds no free slot or
+page for it or its free pages fall below `LOW_WATER`, and its SPILL_REQ
+names the victim that the four rules of the interface specification
+(section 5.4) name in the cycle it is sent, with every age counted from
+the present head tag (commits 10c0150 to da865d4 and 07d02c5, run
+`spill_engine`). The bench checks both at the ports in the `full`,
+`spill`, `release` and `links` runs, and `make oracle` checks every
+request against the rules inside the slices.
 
-The layout therefore had to be built again, and neither level of the
-present RTL is signed off. The eleventh `make signoff` (commit da865d4,
-run `make_signoff`, section 13) placed, clocked and routed the slice
-(24,894 cells, 55.8% placed, setup -25.2 ps at SS against extracted
-parasitics before its ECO), but the ECO's route among the finished wires
-stopped on a pin without an access point. Commit 5e8ad01 gives the slice's
-ECO a new session after such a stop, as the top's has; in that run the
-ECO's route reached 6 violations beside the VSS grid, its first region
-rip-up ended at the same 6 and its second was stopped unfinished when
-this was written, so the slice's final database, its sign-off, the
-top's build and sign-off and the own checks of the present RTL are
-outstanding (pending row `spill_mend_layout`).
+The thirteenth `make signoff` built both levels of this RTL (a clone of
+commit 07d02c5 with the flow of commit 61f63f7, run `make_signoff`,
+section 15):
 
-The figures that follow under this heading and in the table come from
-layouts of the RTL before the mend (commit 98dae31 and trials on it),
-unless a row names the eleventh run.
+* **Slice**: `SIGNOFF FAIL sor_slice`, on the static drop alone: 0.47%
+  against the 0.40% limit, at two tree buffers that stood in
+  neighbouring rows on one VDD rail. Its IR ECO read 0.435% against the
+  0.36% goal. Every other check passed, with setup +6.9 ps at SS and hold
+  +3.6 ps at FF.
+* **Top**: `SIGNOFF FAIL sor_top`. `levels` failed on the slice's
+  verdict, and `slack` is open on one scan input that misses hold by 7.0
+  ps at SS (pending row `sor_top:slack`). Every other check passed: setup
+  +11.2 ps at SS, hold +2.6 ps at FF, no pin over the slew limit, DRC and
+  LVS clean, 1.895% worst static drop. Its IR ECO stopped in the
+  resizer and was not judged (pending row `top_ir_eco`).
+* **Own checks**: flat insertion 548.9 ps is met; skew across the
+  hierarchy (133.2 ps against 100) and within each slice (81.0 ps
+  against 80) miss, and flat timing misses setup by 17.9 ps at SS on the
+  vin inputs (pending rows `clock_insertion_skew` and `flat_timing`).
 
-* **Slice, RTL before the mend**: `SIGNOFF PASS` at `sor_slice` in every
-  clean `make signoff` from commit db26720 to 98dae31; its IR hot-spot
-  ECO was `SIGNOFF PASS` at `sor_slice_eco` (0.19% worst drop against
-  the 0.36% goal).
-* **Top**: not signed off. Its best database, trial T7f (run `make_signoff`,
-  section 12), failed sign-off only on pending rows that nothing failed
-  under (removed since) and on `record`, which compares a trial with the
-  last recorded run: setup +12.7 ps at SS, hold +3.1 ps at FF, clock-pin
-  slew 55.9 ps at TT, port skew 25.9 ps, LVS and DRC clean, 1.88% worst
-  static drop. The top of the tenth clean `make signoff` (commit
-  98dae31) missed hold by 4.6 ps at refill buffer B and held the port
-  buffer overlap that commit b44c147 has fixed since.
-* **Top IR ECO**: routed clean for the first time on trial T7, but not
-  judged by sign-off; the flow's own map moved from 2.14% to 2.12% on VDD,
-  since 29 of its 38 hot regions, at the spine's centre, had no free
-  track for a strap (run `ir_eco`, section 8). The 1.80% goal is not
-  expected from it.
-* **Own checks**: on the tenth run's netlists flat insertion (550.6 ps)
-  and skew within a slice (69.2 ps) are met, skew across the hierarchy
-  misses (125.1 ps against 100), and flat timing misses setup by 22.3 ps
-  on vin inputs through the top's delay-cell port buffers and the slice's
-  input hold cells, and hold by 4.6 ps at refill buffer B; on trial T7f
-  the scan shift, reset and BIST march checks pass (run `bist_final`,
-  section 6).
-* **Hand-off**: `make handoff` builds the views listed under Hand-off
-  views; the slice's were last built from its IR ECO database (run
-  `handoff_views`, section 7); the top's have not been built from a
-  signed-off database.
+The slice's ECO was then changed to move such stacked tree buffers two
+rows apart and to run three passes (commits 179d9d5 to 1c2ed79). From
+the thirteenth run's route it gives `SIGNOFF PASS sor_slice` (27 checks passed) with setup +8.9 ps at SS, hold +3.7 ps at FF, a worst static drop of 0.27% (1.71 mV), a mean clock latency of 248.9 ps with 47.5 ps of skew and 28.1 ps of clock-pin slew at TT (run `make_signoff`, section 15). The top has not been
+built on this slice, so neither level of the present commit is signed
+off (pending row `present_layout`).
 
-Every open item is a row of `signoff/pending`. The figures in the table
-below name their run; the top's come from trials T7 and T7f,
-the slice's from the tenth run (commit 98dae31) and the runs before it
-with the same slice layout, all on the RTL before the mend.
-
-The IR hot-spot ECOs (`eco/`) are scripts on each level's final database
-and run on the present layout within `make signoff`; no ECO script or
-patch of an earlier layout is kept outside the build.
+Every open item is a row of `signoff/pending`. The IR hot-spot ECOs
+(`eco/`) are scripts on each level's final database and run within `make
+signoff`; no ECO script or patch of an earlier layout is kept outside the
+build.
 
 The following table gives the targets against the measured results. Each
 figure names the run or report that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice cells (planned) | 24,000 (limit 48,000) | 24,894 at RESIDENT_PATCHES = 32 synthesized (eleventh run, commit da865d4); 24,263 before the mend | the flow's synthesis, run `make_signoff`, section 13; sign-off `synth_cells`, section 6 (23,422 before the reset synchronizer, doc/plan.rst section 10) |
-| Top cells, own logic (planned) | 14,000 (limit 28,000) | 26,203 without buffers and ties (28,472 synthesized) | sign-off `size` and `synth_cells`, trial T7f, run `make_signoff`, section 12 |
+| Slice cells (planned) | 24,000 (limit 48,000) | 24,385 synthesized at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, thirteenth run (run `make_signoff`, section 15) |
+| Top cells, own logic (planned) | 14,000 (limit 28,000) | 28,472 synthesized; 26,203 without buffers and ties on trial T7f | sign-off `synth_cells`, thirteenth run; sign-off `size`, trial T7f (section 12) |
 | 64-vertex patch drain | 32 cycles | 32 | bench run `test=workload`, `bench_patch_drain_cycles` |
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
 | Directory hit to first beat | 10 cycles | 8 | RTL assertion, doc/plan.rst section 2.3 |
 | Head's last vertex to first beat, output idle | 24 cycles, 147 under bursts of DONEs | 19, 126 under bursts | bench run `test=latency`, phases 0 and 1 (run `done_latency`) |
-| Line and branch coverage | 90% | top 99.72% and 99.17%, slice 99.35% and 98.64% | sign-off coverage in `make ci`, commit da865d4 |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 and 17; slice 27 and 16 | sign-off mutants in `make ci`, commit da865d4 |
-| Slice placed setup WNS at SS, 943 ps | -47 ps or better | -21.3 ps | run `make_signoff`, section 2 (placement stage) |
-| Top placed setup WNS at SS, 943 ps | -47 ps or better | -29.1 ps | run `top_ir_placed` |
-| Slice utilization | 54% (within 4 points), judged at placement | 55.4% placed; 57.2% routed, reported (59.1% at eda152b) | `checks/final_targets.tcl` on trial r4's placed and final databases, run `slice_clock_tree`, section 8 (the same databases as `make signoff` of commit db26720) |
-| Slice area (outline goal) | at most 17,289.0 um2 | 17,289.0 um2 (166.32 x 103.95 um) | sign-off `die_area_um2`, `make signoff` of commit db26720, run `make_signoff`, section 6 |
+| Line and branch coverage | 90% | top 99.72% and 99.17%, slice 99.35% and 98.64% | sign-off coverage, thirteenth run (bench of commit 61f63f7) |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 and 17; slice 27 and 14 | sign-off mutants, thirteenth run |
+| Slice placed setup WNS at SS, 943 ps | -47 ps or better | +15.1 ps | thirteenth run, placement stage (`runs/runs.csv`) |
+| Top placed setup WNS at SS, 943 ps | -47 ps or better | +9.7 ps | thirteenth run, placement stage (`runs/runs.csv`) |
+| Slice utilization | 54% (within 4 points), judged at placement | 55.6% placed | the flow's placement report, thirteenth run |
+| Slice area (outline goal) | at most 17,289.0 um2 | 17,289.0 um2 (166.32 x 103.95 um) | sign-off `die_area_um2`, thirteenth run |
 | Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
 | Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 5 |
 | Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 5 |
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
-| Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 41.9 ps skew (387.0 and 188.9 ps at eda152b) | sign-off clocks (`clock_latency_ns`, `clock_skew_ns`), `make signoff` of commit db26720, run `make_signoff`, section 6 |
-| Top clock tree | slice pins matched within 10 ps | +1.3 to +8.2 ps from target, 6.9 ps between the pins, on trial T7's routed top (flow's extraction, SS); 118.9 to 197.0 ps late at eda152b | a script on T7's final database, run `make_signoff`, section 12 |
-| Insertion delay, flat | at most 595 ps | 550.6 ps (562.7 ps on trial T6, 778.3 ps at eda152b) | `make check-clock-tree` on the tenth run's sign-off netlists and parasitics, run `make_signoff`, section 12 |
-| Skew, flat | 100 ps, 80 ps in a slice | 125.1 ps across the hierarchy (a slice's latest register to a packer's earliest), 69.2 ps in a slice; 153.1 ps on T6, 379.2 and 245.0 ps at eda152b | as above |
-| Cells, all levels | about 110,000 | 114,431 | sign-off `all_levels_cells`, trial T7f, run `make_signoff`, section 12 |
-| Slice routed setup and hold | 0 ps | +3.2 ps at SS, +5.7 ps at FF; +4.3 and +2.6 ps after the IR ECO (-25.1 and -1.1 ps at eda152b) | sign-off slack, `make signoff` of commits 55aa911 and c3ea59c (run `make_signoff`, section 11) and 98dae31 (section 12); `sor_slice_eco` in the same runs |
-| Top routed setup and hold | 0 ps | +12.7 ps at SS, +3.1 ps at FF (-63.7 and -78.8 ps at eda152b) | sign-off slack, trial T7f, run `make_signoff`, section 12 |
-| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | run `make_signoff`, section 6 |
-| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off drc, lvs and routing, trial T7f, run `make_signoff`, section 12 |
-| Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.22% (1.39 mV), 0.19% after the IR ECO (1.23 mV); 0.39% at eda152b | sign-off ir, `make signoff` of commit 13c25ee, run `make_signoff`, section 9; `sor_slice_eco`, run `ir_eco`, section 7 |
-| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.88% (11.84 mV); the IR ECO on trial T7 moved the flow's own map from 2.14% to 2.12% and was not judged by sign-off (estimates: typical-only SRAM views) | sign-off ir, trial T7f, run `make_signoff`, section 12; run `ir_eco`, section 8 |
-| Power at SS, workload | see the specification | slice 30.17 mW (run `make_signoff`, section 6); top 159.3 mW with the four slices in trial T7f (run `make_signoff`, section 12; estimates) | sign-off power |
+| Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 50.1 ps skew | sign-off clocks, thirteenth run |
+| Top clock tree | slice pins matched within 10 ps | +1.3 to +8.2 ps from target, 6.9 ps between the pins (trial T7, flow's extraction, SS) | a script on T7's final database, run `make_signoff`, section 12 |
+| Insertion delay, flat | at most 595 ps | 548.9 ps | `make own-timing-checks`, thirteenth run |
+| Skew, flat | 100 ps, 80 ps in a slice | 133.2 ps across the hierarchy, 81.0 ps in a slice (missed) | as above |
+| Cells, all levels | about 110,000 | 115,063 | sign-off `all_levels_cells`, thirteenth run |
+| Slice routed setup and hold | 0 ps | +8.9 ps at SS, +3.7 ps at FF | sign-off slack, slice of commit 1c2ed79 on the thirteenth run's route (section 15) |
+| Top routed setup and hold | 0 ps | +11.2 ps at SS; hold +2.6 ps at FF, -7.0 ps at SS on one scan input (missed) | sign-off slack, thirteenth run |
+| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, thirteenth run |
+| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, thirteenth run |
+| Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.27% (1.71 mV); 0.47% on the thirteenth run's slice (missed) | sign-off ir, slice of commit 1c2ed79 and thirteenth run (section 15) |
+| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.895% (11.94 mV); 1.90% after the IR ECO of the twelfth run (goal missed) | sign-off ir, thirteenth run; `sor_top_eco`, twelfth run (run `make_signoff`, section 15) |
+| Power at SS, workload | see the specification | slice 30.42 mW, top 159.9 mW with the four slices (estimates) | sign-off power, thirteenth run |
 
-
-The figures come from the runs and reports named in the table. Trial T7 is the top of commit e0c9d91 routed on trial T6's placement with the slice of the make signoff of commit 55aa911, whose views equal those of every later run; T7f is its database after the ECO passes of commits 88d3bf8 to b44c147, judged by sign-off. The slice rows come from the make signoff runs named in them, whose slice layouts are identical from commit db26720 on. Rows that name section 5 come from `make signoff` in a fresh clone of commit eda152b, in one go. The rest are as landed in commit d73ec2a.
-
-## Status in detail
-
-The tenth `make signoff` ran from a fresh clone of commit 98dae31 with
-`THREADS=8` (run `make_signoff`, section 12). Its slice and the slice's
-IR ECO were judged `SIGNOFF PASS` (27 and 28 checks passed), on a layout
-identical to that of commit db26720: setup +3.2 ps at SS, hold +5.7 ps
-at FF, mean clock latency 248.9 ps with 41.9 ps of skew at SS, port skew
-19.7 ps, clock-pin slew 32.3 ps at TT, no pin over the slew limit and
-0.22% worst static drop (0.19% after the IR ECO, with setup +4.3 ps and
-hold +2.6 ps). Its top built to GDS and met setup, but sign-off found hold 4.6 ps
-short at FF on one write data pin of refill buffer B, and an upsized port
-buffer overlapping its neighbour (a short between `vin2_ready` and
-`vin3_data[103]` in placement, routing and LVS), the same overlap as in
-trial T7e; commit b44c147, after the run's commit, legalizes such
-buffers. Sign-off: `SIGNOFF FAIL sor_top`, 22 passed; placement, routing, DRC
-and LVS failed on that overlap, electrical and levels on pending rows
-that nothing failed under, and slack was open (setup +1.0 ps, hold
--4.6 ps); port skew 24.1 ps, skew 74.1 ps, clock-pin slew 54.6 ps at TT,
-1.88% drop. Its own checks and top IR ECO had not ended when this README
-was written.
-
-The top's last misses had three causes, each fixed at the clock stage or
-in the ECO and judged on trial T7, the top of the present clock stage on
-the placement of trial T6 (run `make_signoff`, section 12):
-
-* The tree builder left the memory request gate's subtree 35.7 ps ahead
-  of the spine's mean, and the gate's own clock pin 50 to 80 ps ahead of
-  the other gates, which was both the early end of the skew across the
-  hierarchy and the setup miss into the gate's enable. The slow leaf step
-  had moved tree buffers behind its split buffers, so 33 registers by the
-  spine's south edge came 55 to 62 ps after the mean. A subtree balance
-  step now climbs late subtrees a stage and puts a stage ahead of early
-  ones, and the split takes flip-flops only: the stage's spread fell from
-  109.9 to 66.0 ps, port skew on the routed top from 44.1 to 25.9 ps and
-  sign-off's skew from 113.6 to 77.7 ps.
-* The ECO repaired hold before setup, and its setup repair undid hold
-  buffers at refill buffer B's write data pins, which are clocked about
-  50 ps after their launching registers at FF; it now repairs setup first,
-  with a 12 ps margin (sign-off's port reference arrives 10.7 ps after the
-  flow's), and puts a hold cell on every memory input within 20 ps of
-  its hold limit.
-* `repair_design` left long scan enable nets over the slew limit; such
-  pins now get a buffer of their own.
-
-On trial T7f, sign-off then failed only on the pending rows that nothing
-failed under (removed since) and on `record`, which compares a trial
-with the last recorded run: setup +12.7 ps at SS, hold +3.1 ps at FF,
-clock-pin slew 55.9 ps at TT against 60, port skew 25.9 ps, LVS and DRC
-clean, 1.88% worst static drop. On the way, T7e showed that an upsized
-port buffer standing FIRM was not legalized and shorted two ports in the
-GDS; commit b44c147 legalizes it and checks the placement, after the
-tenth run's commit.
-
-The flat skew across the hierarchy, 128.6 ps against 100 on T7's
-netlists, stays open, and the top's IR ECO routed clean for the first
-time but changes the drop little, since the hot regions at the spine's
-centre have no free track for a strap (run `ir_eco`, section 8).
+The thirteenth run is the `make signoff` of run `make_signoff`, section
+15 (a clone of commit 07d02c5 with the flow of commit 61f63f7). Rows that
+name section 5 come from `make signoff` in a fresh clone of commit
+eda152b; trial T7 is described in section 12.
 
 ![Placed top](runs/top_place.png)
 
@@ -327,10 +249,10 @@ layout runs or by reading, and are not resolved yet.
   7, left the same 25 violations after a complete re-route of the block
   as among the finished wires, and 35 with the placement's padding set;
   the cause is not found (section 9). On the slices of the RTL before
-  the mend the ECO's first step always ended without violations; on the
-  eleventh run's slice it left 6 beside the VSS grid, the first region
-  rip-up left the same 6, and the second was stopped unfinished (run
-  `make_signoff`, section 13).
+  the mend the ECO's first step always ended without violations. The 6
+  that stayed beside the VSS grid on the eleventh run's slice came from
+  the incremental global route taking the wires off untouched nets, which
+  the ECO no longer allows (run `make_signoff`, section 14).
 * The slice's mean clock latency of its last trial, 248.9 ps at SS, is
   within 1.1 ps of the 250 ps target (run `slice_clock_tree`, section 8).
   Its clock gates are cloned to the leaves (298 gates for 41 in the
@@ -371,11 +293,24 @@ layout runs or by reading, and are not resolved yet.
   and a stage up lands them later still or over the slew bound (run
   `make_signoff`, section 12). The packers' gated subtrees meet the mean
   within 10 ps, but spread up to 20 ps below it, which with a slice's
-  latest register sets the 128.6 ps of skew across the hierarchy.
-* Flat, the vin inputs miss setup by 22.3 ps at SS in the tenth run:
-  the top's port buffers on them are HB3xp67 delay cells (139.7 ps) and
-  the slice's input hold cells add 176.2 ps more, while each level's own
-  timing sees only its share (run `make_signoff`, section 12).
+  latest register sets the skew across the hierarchy (133.2 ps in the
+  thirteenth run, whose slices also spread 81.0 ps against the 80 ps
+  limit, run `make_signoff`, section 15).
+* Flat, the vin inputs miss setup by 17.9 ps at SS in the thirteenth
+  run: the top's port buffers on them are HB3xp67 delay cells and the
+  slice's input hold cells are HB4xp67, while each level's own timing
+  sees only its share (run `make_signoff`, sections 12 and 15).
+* The top's ECO repairs hold with a 3 ps margin against the flow's own
+  port reference, which arrives about 10 ps before sign-off's, and gives
+  input ports no margin of their own. In the thirteenth run sign-off
+  read -7.0 ps at SS from `scan_in[37]` into a packer register whose
+  gated subtree is clocked 64 ps after the reference (run
+  `make_signoff`, section 15).
+* The slice's ECO moves a tree buffer that shares a rail with another in
+  the next row two rows off, but after legalization 2 of the 16 such
+  buffers on the thirteenth run's route stood stacked again
+  (`clkbuf_regs_3_`, `clkbuf_5_8__f_clk_zone_b_regs`); the drop there
+  stayed under the limit (run `make_signoff`, section 15).
 * The top's tightest setup paths are inputs into clock gate enables
   (`mem_req_ready`, `mem_rsp_valid`), since a gate is clocked about 140 ps
   before its registers; sign-off's port budgets count from a reference
