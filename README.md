@@ -48,6 +48,8 @@ section 15):
   hierarchy (133.2 ps against 100) and within each slice (81.0 ps
   against 80) miss, and flat timing misses setup by 17.9 ps at SS on the
   vin inputs (pending rows `clock_insertion_skew` and `flat_timing`).
+  The scan shift, reset and BIST march checks pass on its sign-off
+  netlists.
 
 The slice's ECO was then changed to move such stacked tree buffers two
 rows apart and to run three passes (commits 179d9d5 to 1c2ed79). From
@@ -79,7 +81,7 @@ figure names the run or report that made it.
 | Slice area (outline goal) | at most 17,289.0 um2 | 17,289.0 um2 (166.32 x 103.95 um) | sign-off `die_area_um2`, thirteenth run |
 | Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
 | Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 5 |
-| Scan chains | about 600 flip-flops | 49 chains, 21,298 flip-flops, at most 514, all shifted (Verilator and Icarus) | `make own-sim-checks` on the sign-off netlists, run `make_signoff`, section 5 |
+| Scan chains | about 600 flip-flops | 49 chains, 21,338 flip-flops, at most 516, all shifted | `make own-sim-checks` on the sign-off netlists, thirteenth run |
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
 | Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 50.1 ps skew | sign-off clocks, thirteenth run |
 | Top clock tree | slice pins matched within 10 ps | +1.3 to +8.2 ps from target, 6.9 ps between the pins (trial T7, flow's extraction, SS) | a script on T7's final database, run `make_signoff`, section 12 |
