@@ -73,8 +73,8 @@ figure names the run or report that made it.
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
 | Directory hit to first beat | 10 cycles | 8 | RTL assertion, doc/plan.rst section 2.3 |
 | Head's last vertex to first beat, output idle | 24 cycles, 147 under bursts of DONEs | 19, 126 under bursts | bench run `test=latency`, phases 0 and 1 (run `done_latency`) |
-| Line and branch coverage | 90% | top 99.72% and 99.17%, slice 99.35% and 98.64% | sign-off coverage, thirteenth run (bench of commit 61f63f7) |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 and 17; slice 27 and 14 | sign-off mutants, thirteenth run |
+| Line and branch coverage | 90% | top 99.72% and 99.17%, slice 99.35% and 98.64% | sign-off coverage in `make ci`, commit a69405f (the same in the thirteenth run) |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 and 17; slice 27 and 14 | sign-off mutants in `make ci`, commit a69405f (the same in the thirteenth run) |
 | Slice placed setup WNS at SS, 943 ps | -47 ps or better | +15.1 ps | thirteenth run, placement stage (`runs/runs.csv`) |
 | Top placed setup WNS at SS, 943 ps | -47 ps or better | +9.7 ps | thirteenth run, placement stage (`runs/runs.csv`) |
 | Slice utilization | 54% (within 4 points), judged at placement | 55.6% placed | the flow's placement report, thirteenth run |
