@@ -53,9 +53,12 @@ section 15):
 
 The slice's ECO was then changed to move such stacked tree buffers two
 rows apart and to run three passes (commits 179d9d5 to 1c2ed79). From
-the thirteenth run's route it gives `SIGNOFF PASS sor_slice` (27 checks passed) with setup +8.9 ps at SS, hold +3.7 ps at FF, a worst static drop of 0.27% (1.71 mV), a mean clock latency of 248.9 ps with 47.5 ps of skew and 28.1 ps of clock-pin slew at TT (run `make_signoff`, section 15). The top has not been
-built on this slice, so neither level of the present commit is signed
-off (pending row `present_layout`).
+the thirteenth run's route it gives `SIGNOFF PASS sor_slice` (27 checks
+passed) with setup +8.9 ps at SS, hold +3.7 ps at FF, a worst static drop
+of 0.27% (1.71 mV), a mean clock latency of 248.9 ps with 47.5 ps of skew
+and 28.1 ps of clock-pin slew at TT (run `make_signoff`, section 15). The
+top has not been built on this slice, so the top of the present commit
+is not signed off (pending row `present_layout`).
 
 Every open item is a row of `signoff/pending`. The IR hot-spot ECOs
 (`eco/`) are scripts on each level's final database and run within `make
