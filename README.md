@@ -56,7 +56,9 @@ rows apart and to run three passes (commits 179d9d5 to 1c2ed79). From
 the thirteenth run's route it gives `SIGNOFF PASS sor_slice` (27 checks
 passed) with setup +8.9 ps at SS, hold +3.7 ps at FF, a worst static drop
 of 0.27% (1.71 mV), a mean clock latency of 248.9 ps with 47.5 ps of skew
-and 28.1 ps of clock-pin slew at TT (run `make_signoff`, section 15). The
+and 28.1 ps of clock-pin slew at TT, and its IR ECO `SIGNOFF PASS
+sor_slice_eco` (0.27% against the 0.36% goal; run `make_signoff`,
+section 15). The
 top has not been built on this slice, so the top of the present commit
 is not signed off (pending row `present_layout`).
 
@@ -95,7 +97,7 @@ figure names the run or report that made it.
 | Top routed setup and hold | 0 ps | +11.2 ps at SS; hold +2.6 ps at FF, -7.0 ps at SS on one scan input (missed) | sign-off slack, thirteenth run |
 | Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, thirteenth run |
 | Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, thirteenth run |
-| Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.27% (1.71 mV); 0.47% on the thirteenth run's slice (missed) | sign-off ir, slice of commit 1c2ed79 and thirteenth run (section 15) |
+| Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.27% (1.71 mV), 0.27% after the IR ECO; 0.47% on the thirteenth run's slice (missed) | sign-off ir and `sor_slice_eco`, slice of commit 1c2ed79; thirteenth run (section 15) |
 | Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.895% (11.94 mV); 1.90% after the IR ECO of the twelfth run (goal missed) | sign-off ir, thirteenth run; `sor_top_eco`, twelfth run (run `make_signoff`, section 15) |
 | Power at SS, workload | see the specification | slice 30.42 mW, top 159.9 mW with the four slices (estimates) | sign-off power, thirteenth run |
 
