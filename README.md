@@ -58,9 +58,10 @@ passed) with setup +8.9 ps at SS, hold +3.7 ps at FF, a worst static drop
 of 0.27% (1.71 mV), a mean clock latency of 248.9 ps with 47.5 ps of skew
 and 28.1 ps of clock-pin slew at TT, and its IR ECO `SIGNOFF PASS
 sor_slice_eco` (0.27% against the 0.36% goal; run `make_signoff`,
-section 15). The
-top has not been built on this slice, so the top of the present commit
-is not signed off (pending row `present_layout`).
+section 15). The top built on this slice to GDS (the flow's final report:
+setup +12.6 ps at SS, hold +2.5 ps at FF), but its sign-off was stopped
+unfinished, so the top of the present commit is not signed off (pending
+row `present_layout`).
 
 Every open item is a row of `signoff/pending`. The IR hot-spot ECOs
 (`eco/`) are scripts on each level's final database and run within `make
