@@ -25,6 +25,76 @@ proc driver_instance {net} {
   return ""
 }
 
+# Input pins of the top's own cells that an input port drives, directly
+# or through its port buffer (slices and memories have candidates of
+# their own below).
+proc port_load_pins {block} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match portbuf* [$inst getName]]} {
+        lappend pins $iterm
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach load [[$out getNet] getITerms] {
+          if {[$load isInputSignal]} { lappend pins $load }
+        }
+      }
+    }
+  }
+  set cells {}
+  foreach iterm $pins {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    lappend cells $iterm
+  }
+  return $cells
+}
+
+# The hold slack (ps) of the paths through a pin at one corner, or ""
+# where no path with a hold check runs through it.
+proc corner_hold_slack {pin corner} {
+  set ends [find_timing_paths -through $pin -path_delay min -corner $corner -group_path_count 1]
+  if {[llength $ends] == 0} { return "" }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Port paths that stand within a corner's bound of their hold limit. An
+# input's budget counts from the mean clock arrival at the registers.
+# Sign-off reads the top flat, slice registers and all, and its mean lies
+# later than this session's, where each slice is one timing view: on the
+# final top of the thirteenth make signoff, three scan inputs read 11.0 ps
+# less hold slack at SS in sign-off than here (scan_in[37] -7.0 against
+# +4.0 ps), and scan_in[37] and mem_rsp_data[4] 4.2 ps less at FF (run
+# make_signoff, section 16). The bounds are those offsets and a margin of
+# 3 ps, rounded up. Returns {name iterm hold setup} for each.
+set port_hold_bounds {ss 15.0 ff 8.0}
+proc short_port_pins {block} {
+  set found {}
+  foreach iterm [port_load_pins $block] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco: no timing pin for $name" }
+    set hold [get_property $pin slack_min]
+    if {$hold eq "INF" || $hold >= 25.0} continue
+    set worst ""
+    dict for {corner bound} $::port_hold_bounds {
+      set slack [corner_hold_slack $pin $corner]
+      if {$slack ne "" && $slack < $bound && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    if {$worst eq ""} continue
+    lappend found [list $name $iterm $worst [get_property $pin slack_max]]
+  }
+  return $found
+}
+
 set ::clock_tree_built 1
 open_stage $build_dir/$eco_from.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -45,8 +115,11 @@ puts [format "eco: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_slack] 
 
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit"
-# A pass repairs where setup is under its 12 ps margin (see below).
-if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 0} {
+set short_ports [llength [short_port_pins $block]]
+puts "eco: $short_ports port paths within their bound of the hold limit"
+# A pass repairs where setup is under its 12 ps margin (see below), and
+# where a port path stands within its hold bound.
+if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 0 || $short_ports > 0} {
   remove_fillers
 
   set before {}
@@ -128,8 +201,18 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
       }
     }
   }
+  # Port paths get a hold cell at the first pin behind the port buffer
+  # (see short_port_pins).
+  foreach found [short_port_pins $block] {
+    lassign $found name iterm hold setup
+    if {$setup < 60.0} {
+      puts [format "eco: port path through %s short of hold (%.1f ps), no room for a cell (setup %.1f ps)" $name $hold $setup]
+      continue
+    }
+    lappend candidates [list porthold $name $iterm $hold $setup]
+  }
   set macro_pins 0
-  set counts {memhold 0 slicehold 0}
+  set counts {memhold 0 slicehold 0 porthold 0}
   foreach candidate $candidates {
     lassign $candidate prefix name iterm hold setup
     set box [$iterm getBBox]
@@ -147,12 +230,17 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
       set y [microns $y]
       puts [format "eco: hold cell for %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
     }
-    insert_buffer -load_pins [list $name] -buffer_cell HB1xp67_ASAP7_75t_R -location [list $x $y] \
+    if {$prefix eq "porthold"} {
+      puts [format "eco: hold cell for port path through %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco: no timing pin for $name" }
+    insert_buffer -load_pins [list $pin] -buffer_cell HB1xp67_ASAP7_75t_R -location [list $x $y] \
       -buffer_name ${prefix}_$macro_pins -net_name ${prefix}_net_$macro_pins
     incr macro_pins
     dict incr counts $prefix
   }
-  puts "eco: [dict get $counts memhold] memory input pins and [dict get $counts slicehold] slice input pins get a hold cell of their own"
+  puts "eco: [dict get $counts memhold] memory input pins, [dict get $counts slicehold] slice input pins and [dict get $counts porthold] port paths get a hold cell of their own"
 
   # Only new and resized cells may move.
   set locked {}
