@@ -51,11 +51,38 @@ proc port_load_pins {block} {
   }
   set cells {}
   foreach iterm $pins {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    # A cell that drives a slice or memory pin is left to that pin's
+    # class: on the top of commit 82a65d4 a port path into a slice got a
+    # cell in both classes, and the second pass began at -33.5 ps of
+    # setup (run make_signoff, section 16).
+    if {[drives_block $inst]} continue
     lappend cells $iterm
   }
   return $cells
+}
+
+# Whether an instance drives a macro's or a slice's pin, directly or
+# through buffers and delay cells (a hold buffer can stand ahead of the
+# port buffer: vin5_valid reaches slice 2 through hold10204 and
+# portbuf1668 on the top of commit 82a65d4).
+proc drives_block {inst {depth 0}} {
+  if {$depth > 4} { return 0 }
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach load [[$out getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set next [$load getInst]
+      set master [$next getMaster]
+      if {[$master isBlock]} { return 1 }
+      if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+        if {[drives_block $next [expr {$depth + 1}]]} { return 1 }
+      }
+    }
+  }
+  return 0
 }
 
 # The hold slack (ps) of the paths through a pin at one corner, or ""
@@ -182,6 +209,17 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   # global route's estimate, and on the trial of the twelfth run the
   # slice inputs read that way put 284 pins within 10 ps where the
   # extraction had 7.
+  #
+  # A cell needs setup room. An HB1xp67 adds about 17 ps at SS: on the
+  # thirteenth run's final top one took scan_in[37]'s hold slack from
+  # +4.0 to +20.9 ps (run make_signoff, section 16). By a slice's pin or
+  # a port path 40 ps of setup slack then leaves about 20, over the 12 ps
+  # margin kept above for sign-off's later reference. A memory's cell can
+  # be legalized away from its pin (see above), so there it takes 60.
+  # On the top of commit 82a65d4 the port path of vin5_valid into slice 2
+  # stood 2.4 ps from hold at FF with 52.9 ps of setup and got no cell at
+  # a floor of 60 ps (run make_signoff, section 16).
+  set setup_floor {memhold 60.0 slicehold 40.0 porthold 40.0}
   set candidates {}
   foreach {masters bound prefix} {fakeram7* 20.0 memhold sor_slice 10.0 slicehold} {
     foreach macro [block_instances $masters] {
@@ -196,7 +234,11 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
         if {$pin eq ""} continue
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
-        if {$hold eq "INF" || $hold >= $bound || $setup < 60.0} continue
+        if {$hold eq "INF" || $hold >= $bound} continue
+        if {$setup < [dict get $setup_floor $prefix]} {
+          puts [format "eco: %s short of hold (%.1f ps), no room for a cell (setup %.1f ps)" $name $hold $setup]
+          continue
+        }
         lappend candidates [list $prefix $name $iterm $hold $setup]
       }
     }
@@ -205,7 +247,7 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   # (see short_port_pins).
   foreach found [short_port_pins $block] {
     lassign $found name iterm hold setup
-    if {$setup < 60.0} {
+    if {$setup < [dict get $setup_floor porthold]} {
       puts [format "eco: port path through %s short of hold (%.1f ps), no room for a cell (setup %.1f ps)" $name $hold $setup]
       continue
     }
