@@ -155,12 +155,21 @@ if {[sta::time_sta_ui $setup_slack] < 12.0 || $hold_slack < 0 || $slew_misses > 
   }
   global_route -start_incremental
 
-  repair_design -slew_margin 10 -cap_margin 10
-  set slow_pins [slew_violators]
-  if {[llength $slow_pins]} {
-    puts "eco: [llength $slow_pins] pins still over their slew limit after repair_design"
-    puts "eco: [split_slow_nets $slow_pins] buffers for them"
-    puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
+  # The slew repair runs only where the extraction reads a pin over its
+  # limit. In the incremental route the resizer has no parasitics of its
+  # own (EST-0027) and judges wires by a wire load model: on the top of
+  # commit 82a65d4 the third pass, started for a port path alone, found 3
+  # slew misses that the extraction did not, put a BUFx24 ahead of a scan
+  # enable net of 73 pins, and the final extraction read those pins at up
+  # to 349 ps against 320 (run make_signoff, section 16).
+  if {$slew_misses > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+    set slow_pins [slew_violators]
+    if {[llength $slow_pins]} {
+      puts "eco: [llength $slow_pins] pins still over their slew limit after repair_design"
+      puts "eco: [split_slow_nets $slow_pins] buffers for them"
+      puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
+    }
   }
   # Setup before hold. The setup repair's faster cells undid hold buffers:
   # with hold first, the first pass took the hold slack from -6.5 to
@@ -362,3 +371,4 @@ write_def $build_dir/$eco_to.def
 
 read_extracted $build_dir/$eco_to.spef {ss ff}
 report_stage $eco_to
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit on the extraction of $eco_to"
