@@ -231,3 +231,15 @@ make_signoff,sor_slice,slice_1c2ed79_eco_before,-101.3,-1143.6,3.6,,,8876.0
 make_signoff,sor_slice,slice_1c2ed79_eco1,2.3,0.0,3.7,,,8876.0
 make_signoff,sor_slice,slice_1c2ed79_eco2,8.9,0.0,3.7,,,8876.0
 make_signoff,sor_slice,slice_1c2ed79_final,8.9,0.0,3.7,,,8876.0
+make_signoff,sor_top,top_1c2ed79_place,16.7,0.0,4.5,,,5622.3
+make_signoff,sor_top,top_1c2ed79_clock,1.2,0.0,-0.4,,,6443.7
+make_signoff,sor_top,top_1c2ed79_route_global,-50.6,-3768.0,-18.4,,,6443.7
+make_signoff,sor_top,top_1c2ed79_route_repair,13.8,0.0,-3.3,,,6752.0
+make_signoff,sor_top,top_82a65d4_eco_before,-17.9,-547.0,-11.0,,,14453.0
+make_signoff,sor_top,top_82a65d4_eco1,-33.5,-95.1,-3.8,,,14453.0
+make_signoff,sor_top,top_82a65d4_eco2,11.9,0.0,1.4,,,14453.0
+make_signoff,sor_top,top_82a65d4_final,12.1,0.0,2.4,,,14453.0
+make_signoff,sor_top,top_13c873c_eco_before,-17.9,-547.0,-11.0,,,14453.0
+make_signoff,sor_top,top_13c873c_eco1,-2.2,-3.6,-3.6,,,14453.0
+make_signoff,sor_top,top_13c873c_eco2,12.5,0.0,2.9,,,14453.0
+make_signoff,sor_top,top_13c873c_final,12.5,0.0,2.9,,,14453.0
