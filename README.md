@@ -8,17 +8,19 @@ read back in their turn. The block is built in ASAP7 at 1.06 GHz (943 ps) as
 four hardened slices (`sor_slice`) and a top (`sor_top`) with 20 SRAM
 macros.
 
-![Routed top, thirteenth make signoff](runs/top_final.png)
+![Routed top, fourteenth make signoff](runs/top_final.png)
 
-The routed top of the thirteenth `make signoff` (run `make_signoff`,
-section 15; drawn by `scripts/gds_png.py` from its GDS, M2 to M7): the
+The routed top of the fourteenth `make signoff` (run `make_signoff`,
+section 16; drawn by `scripts/gds_png.py` from its GDS, M2 to M7): the
 four slices in two columns, west R0 and east MY, either side of the 80 um
 spine with the patch directory, the spill directory and the two refill
 buffers.
 
 ## Release and status
 
-Release 1.0 has not been made, and the design is not signed off.
+Release 1.0 has not been made. Both levels of the present RTL and flow
+are `SIGNOFF PASS`; the own checks below still miss flat timing and the
+skew across the hierarchy.
 
 The slice's spill engine spills only when a vertex finds no free slot or
 page for it or its free pages fall below `LOW_WATER`, and its SPILL_REQ
@@ -29,39 +31,36 @@ the present head tag (commits 10c0150 to da865d4 and 07d02c5, run
 `spill`, `release` and `links` runs, and `make oracle` checks every
 request against the rules inside the slices.
 
-The thirteenth `make signoff` built both levels of this RTL (a clone of
-commit 07d02c5 with the flow of commit 61f63f7, run `make_signoff`,
-section 15):
+The fourteenth `make signoff` built both levels of this RTL with the flow
+of commit 13c873c (run `make_signoff`, section 16). It ran in a clone of
+that commit into which the stages of an earlier clone were copied; make
+kept every stage whose inputs had the same content (the slice from
+synthesis to its IR ECO, first built in the thirteenth run and the slice
+ECO of commit 1c2ed79, and the top up to its route), and ran the top's
+ECO passes again:
 
-* **Slice**: `SIGNOFF FAIL sor_slice`, on the static drop alone: 0.47%
-  against the 0.40% limit, at two tree buffers that stood in
-  neighbouring rows on one VDD rail. Its IR ECO read 0.435% against the
-  0.36% goal. Every other check passed, with setup +6.9 ps at SS and hold
-  +3.6 ps at FF.
-* **Top**: `SIGNOFF FAIL sor_top`. `levels` failed on the slice's
-  verdict, and `slack` is open on one scan input that misses hold by 7.0
-  ps at SS (pending row `sor_top:slack`). Every other check passed: setup
-  +11.2 ps at SS, hold +2.6 ps at FF, no pin over the slew limit, DRC and
-  LVS clean, 1.895% worst static drop. Its IR ECO stopped in the
-  resizer and was not judged (pending row `top_ir_eco`).
-* **Own checks**: flat insertion 548.9 ps is met; skew across the
-  hierarchy (133.2 ps against 100) and within each slice (81.0 ps
-  against 80) miss, and flat timing misses setup by 17.9 ps at SS on the
-  vin inputs (pending rows `clock_insertion_skew` and `flat_timing`).
-  The scan shift, reset and BIST march checks pass on its sign-off
-  netlists.
-
-The slice's ECO was then changed to move such stacked tree buffers two
-rows apart and to run three passes (commits 179d9d5 to 1c2ed79). From
-the thirteenth run's route it gives `SIGNOFF PASS sor_slice` (27 checks
-passed) with setup +8.9 ps at SS, hold +3.7 ps at FF, a worst static drop
-of 0.27% (1.71 mV), a mean clock latency of 248.9 ps with 47.5 ps of skew
-and 28.1 ps of clock-pin slew at TT, and its IR ECO `SIGNOFF PASS
-sor_slice_eco` (0.27% against the 0.36% goal; run `make_signoff`,
-section 15). The top built on this slice to GDS (the flow's final report:
-setup +12.6 ps at SS, hold +2.5 ps at FF), but its sign-off was stopped
-unfinished, so the top of the present commit is not signed off (pending
-row `present_layout`).
+* **Slice**: `SIGNOFF PASS sor_slice` (27 checks passed): setup +8.9 ps
+  at SS, hold +3.7 ps at FF, 0.27% worst static drop (1.71 mV), mean
+  clock latency 248.9 ps, skew 47.5 ps, clock-pin slew 28.1 ps at TT.
+  Its IR ECO: `SIGNOFF PASS sor_slice_eco` (0.27% against the 0.36% goal).
+* **Top**: `SIGNOFF PASS sor_top` (29 checks passed): setup +12.5 ps at
+  SS, hold +2.9 ps at FF (+8.1 ps at TT, +14.2 ps at SS), no pin over the
+  slew limit, DRC and LVS clean, 1.896% worst static drop (11.94 mV),
+  mean clock latency 433.3 ps, skew 84.4 ps, port skew 29.5 ps, and
+  clock-pin slew 59.5 ps at TT, 0.5 ps under the limit.
+* **Own checks**: flat insertion 525.3 ps and the skew within each slice
+  (78.0 ps against 80) are met; the skew across the hierarchy (126.4 ps
+  against 100) misses, and flat timing misses setup by 14.1 ps at SS on
+  the vin valid inputs (pending rows `clock_insertion_skew` and
+  `flat_timing`). The scan shift (49 chains, 21,338 flip-flops), reset
+  and BIST march (20 macros, 29 of 29 runs each) checks pass on its
+  sign-off netlists.
+* **IR ECOs**: the slice's is `SIGNOFF PASS sor_slice_eco` (above). The
+  top's put 16 straps over 79 hot regions and moved 116 clock buffers;
+  its ECO passes ended at setup +9.8 ps and hold +2.9 ps and the flow's
+  own map read 1.51% on VDD, but its sign-off run had not finished when
+  this was written, so it is not judged against the 1.80% goal (pending
+  row `top_ir_eco`).
 
 Every open item is a row of `signoff/pending`. The IR hot-spot ECOs
 (`eco/`) are scripts on each level's final database and run within `make
@@ -73,39 +72,39 @@ figure names the run or report that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice cells (planned) | 24,000 (limit 48,000) | 24,385 synthesized at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, thirteenth run (run `make_signoff`, section 15) |
-| Top cells, own logic (planned) | 14,000 (limit 28,000) | 28,472 synthesized; 26,203 without buffers and ties on trial T7f | sign-off `synth_cells`, thirteenth run; sign-off `size`, trial T7f (section 12) |
+| Slice cells (planned) | 24,000 (limit 48,000) | 24,385 synthesized at RESIDENT_PATCHES = 32 | sign-off `synth_cells`, fourteenth run (run `make_signoff`, section 16) |
+| Top cells, own logic (planned) | 14,000 (limit 28,000) | 28,472 synthesized, 26,203 logic cells without buffers and ties | sign-off `synth_cells` and `logic_cells`, fourteenth run |
 | 64-vertex patch drain | 32 cycles | 32 | bench run `test=workload`, `bench_patch_drain_cycles` |
 | Gap between done resident patches | 0 cycles | 0 | bench run `test=workload`, `bench_patch_gap_cycles` |
 | Directory hit to first beat | 10 cycles | 8 | RTL assertion, doc/plan.rst section 2.3 |
 | Head's last vertex to first beat, output idle | 24 cycles, 147 under bursts of DONEs | 19, 126 under bursts | bench run `test=latency`, phases 0 and 1 (run `done_latency`) |
-| Line and branch coverage | 90% | top 99.72% and 99.17%, slice 99.35% and 98.64% | sign-off coverage in `make ci`, commit a69405f (the same in the thirteenth run) |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 and 17; slice 27 and 14 | sign-off mutants in `make ci`, commit a69405f (the same in the thirteenth run) |
-| Slice placed setup WNS at SS, 943 ps | -47 ps or better | +15.1 ps | thirteenth run, placement stage (`runs/runs.csv`) |
-| Top placed setup WNS at SS, 943 ps | -47 ps or better | +9.7 ps | thirteenth run, placement stage (`runs/runs.csv`) |
-| Slice utilization | 54% (within 4 points), judged at placement | 55.6% placed | the flow's placement report, thirteenth run |
-| Slice area (outline goal) | at most 17,289.0 um2 | 17,289.0 um2 (166.32 x 103.95 um) | sign-off `die_area_um2`, thirteenth run |
+| Line and branch coverage | 90% | top 99.72% and 99.17%, slice 99.35% and 98.64% | sign-off coverage in `make ci`, commit a69405f (the same in the fourteenth run) |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 and 17; slice 27 and 14 | sign-off mutants in `make ci`, commit a69405f (the same in the fourteenth run) |
+| Slice placed setup WNS at SS, 943 ps | -47 ps or better | +15.1 ps | thirteenth run's slice placement, kept in the fourteenth (`runs/runs.csv`) |
+| Top placed setup WNS at SS, 943 ps | -47 ps or better | +16.7 ps | fourteenth run's top placement (`runs/runs.csv`, `top_1c2ed79_place`) |
+| Slice utilization | 54% (within 4 points), judged at placement | 55.6% placed | the flow's placement report, thirteenth run's slice placement, kept in the fourteenth |
+| Slice area (outline goal) | at most 17,289.0 um2 | 17,289.0 um2 (166.32 x 103.95 um) | sign-off `die_area_um2`, fourteenth run |
 | Slice outline | 1.6:1 | 166.32 x 103.95 um (1.6000:1) | `checks/final_targets.tcl` on the final slice, run `signoff_first_pass` |
 | Channels between slices | at most 12 um | 10.53 um | `checks/final_targets.tcl` on the final top, run `make_signoff`, section 5 |
-| Scan chains | about 600 flip-flops | 49 chains, 21,338 flip-flops, at most 516, all shifted | `make own-sim-checks` on the sign-off netlists, thirteenth run |
+| Scan chains | about 600 flip-flops | 49 chains, 21,338 flip-flops, at most 516, all shifted | `make own-sim-checks` on the sign-off netlists, fourteenth run |
 | SLVT share | at most 28% | slice 18.4%, top 19.5%, whole 18.7% | `checks/final_targets.tcl` on the final databases, run `make_signoff`, section 5 |
-| Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 50.1 ps skew | sign-off clocks, thirteenth run |
+| Slice clock tree | 250 ps, 60 ps spread | 248.9 ps mean at SS, 47.5 ps skew | sign-off clocks, fourteenth run |
 | Top clock tree | slice pins matched within 10 ps | +1.3 to +8.2 ps from target, 6.9 ps between the pins (trial T7, flow's extraction, SS) | a script on T7's final database, run `make_signoff`, section 12 |
-| Insertion delay, flat | at most 595 ps | 548.9 ps | `make own-timing-checks`, thirteenth run |
-| Skew, flat | 100 ps, 80 ps in a slice | 133.2 ps across the hierarchy, 81.0 ps in a slice (missed) | as above |
-| Cells, all levels | about 110,000 | 115,063 | sign-off `all_levels_cells`, thirteenth run |
-| Slice routed setup and hold | 0 ps | +8.9 ps at SS, +3.7 ps at FF | sign-off slack, slice of commit 1c2ed79 on the thirteenth run's route (section 15) |
-| Top routed setup and hold | 0 ps | +11.2 ps at SS; hold +2.6 ps at FF, -7.0 ps at SS on one scan input (missed) | sign-off slack, thirteenth run |
-| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, thirteenth run |
-| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, thirteenth run |
-| Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.27% (1.71 mV), 0.27% after the IR ECO; 0.47% on the thirteenth run's slice (missed) | sign-off ir and `sor_slice_eco`, slice of commit 1c2ed79; thirteenth run (section 15) |
-| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.895% (11.94 mV); 1.90% after the IR ECO of the twelfth run (goal missed) | sign-off ir, thirteenth run; `sor_top_eco`, twelfth run (run `make_signoff`, section 15) |
-| Power at SS, workload | see the specification | slice 30.42 mW, top 159.9 mW with the four slices (estimates) | sign-off power, thirteenth run |
+| Insertion delay, flat | at most 595 ps | 525.3 ps | `make own-timing-checks`, fourteenth run |
+| Skew, flat | 100 ps, 80 ps in a slice | 126.4 ps across the hierarchy (missed), 78.0 ps in a slice | as above |
+| Cells, all levels | about 110,000 | 115,063 | sign-off `all_levels_cells`, fourteenth run |
+| Slice routed setup and hold | 0 ps | +8.9 ps at SS, +3.7 ps at FF | sign-off slack, fourteenth run |
+| Top routed setup and hold | 0 ps | +12.5 ps at SS; hold +2.9 ps at FF, +14.2 ps at SS | sign-off slack, fourteenth run |
+| Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, fourteenth run |
+| Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, fourteenth run |
+| Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.27% (1.71 mV), 0.27% after the IR ECO | sign-off ir and `sor_slice_eco`, fourteenth run |
+| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.896% (11.94 mV); 1.90% after the IR ECO of the twelfth run (goal missed); the fourteenth run's IR ECO not judged | sign-off ir, fourteenth run; `sor_top_eco`, twelfth run (run `make_signoff`, section 15) |
+| Power at SS, workload | see the specification | slice 30.42 mW, top 160.0 mW with the four slices (estimates) | sign-off power, fourteenth run |
 
-The thirteenth run is the `make signoff` of run `make_signoff`, section
-15 (a clone of commit 07d02c5 with the flow of commit 61f63f7). Rows that
-name section 5 come from `make signoff` in a fresh clone of commit
-eda152b; trial T7 is described in section 12.
+The fourteenth run is the `make signoff` of run `make_signoff`, section
+16 (the flow of commit 13c873c). Rows that name section 5 come from
+`make signoff` in a fresh clone of commit eda152b; trial T7 is described
+in section 12.
 
 ![Placed top](runs/top_place.png)
 
@@ -301,24 +300,39 @@ layout runs or by reading, and are not resolved yet.
   and a stage up lands them later still or over the slew bound (run
   `make_signoff`, section 12). The packers' gated subtrees meet the mean
   within 10 ps, but spread up to 20 ps below it, which with a slice's
-  latest register sets the skew across the hierarchy (133.2 ps in the
-  thirteenth run, whose slices also spread 81.0 ps against the 80 ps
-  limit, run `make_signoff`, section 15).
-* Flat, the vin inputs miss setup by 17.9 ps at SS in the thirteenth
-  run: the top's port buffers on them are HB3xp67 delay cells and the
-  slice's input hold cells are HB4xp67, while each level's own timing
-  sees only its share (run `make_signoff`, sections 12 and 15).
-* The top's ECO repairs hold with a 3 ps margin against the flow's own
-  port reference, which arrives about 10 ps before sign-off's, and gives
-  input ports no margin of their own. In the thirteenth run sign-off
-  read -7.0 ps at SS from `scan_in[37]` into a packer register whose
-  gated subtree is clocked 64 ps after the reference (run
-  `make_signoff`, section 15).
+  latest register sets the skew across the hierarchy (126.4 ps in the
+  fourteenth run, from a slice's slot table register to a packer
+  register; run `make_signoff`, section 16).
+* Flat, the vin inputs miss setup by 14.1 ps at SS in the fourteenth
+  run (TNS -241.9 ps): `vin5_valid` passes the top's hold buffer, port
+  buffer and ECO hold cell into slice 2, whose skid head gate is clocked
+  88 ps before the ports' reference and takes its enable through a
+  slow AO21x1. The top's ECO judges the slice's input by its timing view
+  and gave the odd streams' valid inputs hold cells where the view read
+  40 ps or more of setup (run `make_signoff`, section 16; sections 12
+  and 15 for the earlier runs, where HB3xp67 port buffers and the
+  slice's HB4xp67 input hold cells set the miss).
+* The top's ECO reads each port path's hold slack per corner and gives
+  a hold cell to those within 15 ps at SS or 8 ps at FF, since sign-off
+  reads the top flat and its port reference arrives 11.0 ps later at SS
+  and 4.2 ps later at FF than the ECO session's, which sees each slice
+  as one timing view. The bounds are fixed offsets read on one top
+  (the thirteenth run's, run `make_signoff`, section 16), not computed
+  for the top at hand.
+* The top's ECO runs `repair_design` only where the extraction reads a
+  slew miss, since in the incremental route it judges wires by a wire
+  load model (on the top of commit 82a65d4 a third pass so made 34 slew
+  misses, run `make_signoff`, section 16). The slice's ECO still runs it
+  in every pass.
+* The top's worst clock pin slew is 59.5 ps at TT in the fourteenth run,
+  0.5 ps under sign-off's 60 ps limit (`u_directory.done[216]`); the
+  flow's ECO does not check clock pin slew.
 * The slice's ECO moves a tree buffer that shares a rail with another in
   the next row two rows off, but after legalization 2 of the 16 such
   buffers on the thirteenth run's route stood stacked again
   (`clkbuf_regs_3_`, `clkbuf_5_8__f_clk_zone_b_regs`); the drop there
-  stayed under the limit (run `make_signoff`, section 15).
+  stayed under the limit (run `make_signoff`, section 15), and this slice
+  is the fourteenth run's.
 * The top's tightest setup paths are inputs into clock gate enables
   (`mem_req_ready`, `mem_rsp_valid`), since a gate is clocked about 140 ps
   before its registers; sign-off's port budgets count from a reference
