@@ -56,11 +56,12 @@ ECO passes again:
   and BIST march (20 macros, 29 of 29 runs each) checks pass on its
   sign-off netlists.
 * **IR ECOs**: the slice's is `SIGNOFF PASS sor_slice_eco` (above). The
-  top's put 16 straps over 79 hot regions and moved 116 clock buffers;
-  its ECO passes ended at setup +9.8 ps and hold +2.9 ps and the flow's
-  own map read 1.51% on VDD, but its sign-off run had not finished when
-  this was written, so it is not judged against the 1.80% goal (pending
-  row `top_ir_eco`).
+  top's put 16 straps over 79 hot regions and moved 116 clock buffers
+  (setup +11.8 ps, hold +3.1 ps in its sign-off), but read 1.896% on VDD
+  as before, at (87.48, 52.74) um inside `u_slice0`, where the top has
+  no strap to add: `SIGNOFF FAIL sor_top_eco` on the 1.80% goal alone
+  (pending row `top_ir_eco`); the flat drop check that follows it did
+  not run.
 
 Every open item is a row of `signoff/pending`. The IR hot-spot ECOs
 (`eco/`) are scripts on each level's final database and run within `make
@@ -98,7 +99,7 @@ figure names the run or report that made it.
 | Slice DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, fourteenth run |
 | Top DRC, LVS, routing | clean | clean (0 judged markers, 0 router violations) | sign-off, fourteenth run |
 | Slice static IR drop, routed | 0.4% of the 2.4% (ECO goal 0.36%) | 0.27% (1.71 mV), 0.27% after the IR ECO | sign-off ir and `sor_slice_eco`, fourteenth run |
-| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.896% (11.94 mV); 1.90% after the IR ECO of the twelfth run (goal missed); the fourteenth run's IR ECO not judged | sign-off ir, fourteenth run; `sor_top_eco`, twelfth run (run `make_signoff`, section 15) |
+| Top static IR drop, routed | 2.0% of the 2.4% (ECO goal 1.80%) | 1.896% (11.94 mV); 1.896% after the IR ECO (goal missed) | sign-off ir and `sor_top_eco`, fourteenth run |
 | Power at SS, workload | see the specification | slice 30.42 mW, top 160.0 mW with the four slices (estimates) | sign-off power, fourteenth run |
 
 The fourteenth run is the `make signoff` of run `make_signoff`, section
