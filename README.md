@@ -18,9 +18,10 @@ buffers.
 
 ## Release and status
 
-Release 1.0 has not been made. Both levels of the present RTL and flow
-are `SIGNOFF PASS`; the own checks below still miss flat timing and the
-skew across the hierarchy.
+Release 1.0 has not been made, and the design is not signed off: both
+levels of the present RTL and flow are `SIGNOFF PASS`, but the own checks
+below miss flat timing and the skew across the hierarchy, and the top's
+IR ECO is `SIGNOFF FAIL sor_top_eco`.
 
 The slice's spill engine spills only when a vertex finds no free slot or
 page for it or its free pages fall below `LOW_WATER`, and its SPILL_REQ
