@@ -382,6 +382,16 @@ proc report_clock_arrivals {file} {
   puts $handle [format "slices   offset_ps        %.1f to %.1f" \
     [expr {[tcl::mathfunc::min {*}$pins] - $target}] [expr {[tcl::mathfunc::max {*}$pins] - $target}]]
   puts $handle [format "slices   latest_ps        %.1f" [expr {[tcl::mathfunc::max {*}$pins] + $::slice_tree_max}]]
+  # The earliest flip-flop, the clock gates aside, against the slices'
+  # latest register
+  set flop_arrivals {}
+  foreach pin [register_clock_pins clk] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flop_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts $handle [format "slices   hierarchy_spread_ps %.1f" \
+    [expr {[tcl::mathfunc::max {*}$pins] + $::slice_tree_max - [tcl::mathfunc::min {*}$flop_arrivals]}]]
   foreach memory $::memories {
     if {[[$memory findITerm clk] getNet] eq "NULL"} continue
     puts $handle [format "%-36s clk_arrival_ps %.1f" [$memory getName] \
@@ -941,6 +951,142 @@ if {$offset < -10.0} {
   estimate_parasitics -placement
   report_clock_arrivals $reports/clock.arrivals.rpt
 }
+
+# ----------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------
+# The subtree balance holds each subtree's mean within 10 ps of the
+# spine's, but not the leaves below it: the packers' gated subtrees spread
+# up to 20 ps below their own mean, and their earliest registers were the
+# early end of the skew across the hierarchy on the sign-off netlists of
+# the tenth and fourteenth make signoff (125.1 and 126.4 ps, a slice's
+# latest register the late end; run make_signoff, sections 12 and 16). A
+# leaf is a buffer or gate whose loads are all flip-flop clock pins. Where
+# its earliest flip-flop arrives more than leaf_limit ps before the mean of
+# the flip-flops (the clock gates aside, as in the skew), it gets a stage
+# ahead of its clock input, of the size that lands its flip-flops' mean
+# nearest that mean; the stage stays only where it brings the leaf's mean
+# nearer and leaves its pins within the slew limit of the moves above.
+# The step comes last, once the memories and the slices hang on the tree:
+# on a trial of this stage ahead of them, the memories and the column
+# stage moved the leaves again, and leaves 14 to 18 ps early were left.
+set leaf_limit 10.0
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+# Leaves as a dict of driver name to {driver pins}
+proc clock_leaves {} {
+  set groups {}
+  set drivers {}
+  foreach pin [register_clock_pins clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set driver [clock_driver [$inst findITerm CLK]]
+    if {$driver eq "" || [string match clktrunk* [$driver getName]]} continue
+    dict set drivers [$driver getName] $driver
+    dict lappend groups [$driver getName] $pin
+  }
+  set leaves {}
+  dict for {name pins} $groups {
+    set driver [dict get $drivers $name]
+    set output [output_iterm $driver]
+    if {$output eq "NULL" || [root_input $driver] eq "NULL"} continue
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != [llength $pins]} continue
+    dict set leaves $name [list $driver $pins]
+  }
+  return $leaves
+}
+
+proc pins_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+}
+
+proc flop_mean {} {
+  set arrivals {}
+  foreach pin [register_clock_pins clk] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# Up to two passes: the stages raise the mean by a few ps, and a leaf
+# that one stage leaves short of it may take a second.
+set index 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set mean_arrival [flop_mean]
+  set leaf_stages {}
+  dict for {name entry} [clock_leaves] {
+    lassign $entry driver pins
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    if {$earliest >= $mean_arrival - $leaf_limit} continue
+    set offset [expr {[mean $arrivals] - $mean_arrival}]
+    set input [root_input $driver]
+    lassign [$driver getLocation] driver_x driver_y
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $stage_candidates 0]] clkbalance_leaf_$index]
+    $stage setLocation $driver_x $driver_y
+    $stage setPlacementStatus PLACED
+    set net [new_clock_net clknet_balance_leaf_$index]
+    set upper [$input getNet]
+    [$stage findITerm A] connect $upper
+    $input disconnect
+    $input connect $net
+    [$stage findITerm Y] connect $net
+    lappend leaf_stages [list $name $stage $input $upper $net $offset $pins [pins_slew $pins] \
+      [expr {$earliest - $mean_arrival}]]
+    incr index
+  }
+  if {![llength $leaf_stages]} break
+  set best {}
+  foreach candidate $stage_candidates {
+    foreach entry $leaf_stages {
+      [lindex $entry 1] swapMaster [[ord::get_db] findMaster $candidate]
+    }
+    estimate_parasitics -placement
+    foreach entry $leaf_stages {
+      lassign $entry name stage input upper net offset pins slew
+      set landing [subtree_offset $pins $mean_arrival]
+      if {abs($landing) < abs($offset) && [pins_slew $pins] <= max($slew, $move_slew_limit) &&
+          (![dict exists $best $name] || abs($landing) < abs([lindex [dict get $best $name] 1]))} {
+        dict set best $name [list $candidate $landing]
+      }
+    }
+  }
+  set kept 0
+  foreach entry $leaf_stages {
+    lassign $entry name stage input upper net offset pins slew earliest
+    if {[dict exists $best $name]} {
+      lassign [dict get $best $name] candidate landing
+      $stage swapMaster [[ord::get_db] findMaster $candidate]
+      incr kept
+      puts [format "clock: pass %d, leaf %s (%d flip-flops, earliest %+.1f ps) from %+.1f to %+.1f ps behind a stage %s" \
+        $pass $name [llength $pins] $earliest $offset $landing $candidate]
+    } else {
+      $input disconnect
+      $input connect $upper
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      puts [format "clock: pass %d, leaf %s (%d flip-flops, earliest %+.1f ps) at %+.1f ps stays: no stage brings it nearer" \
+        $pass $name [llength $pins] $earliest $offset]
+    }
+  }
+  puts "clock: pass $pass, $kept of [llength $leaf_stages] early leaves behind a stage"
+  global_connect
+  estimate_parasitics -placement
+  if {!$kept} break
+}
+report_clock_arrivals $reports/clock.arrivals.rpt
 
 # ----------------------------------------------------------------------
 # Timing repair
