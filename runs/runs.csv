@@ -243,3 +243,12 @@ make_signoff,sor_top,top_13c873c_eco_before,-17.9,-547.0,-11.0,,,14453.0
 make_signoff,sor_top,top_13c873c_eco1,-2.2,-3.6,-3.6,,,14453.0
 make_signoff,sor_top,top_13c873c_eco2,12.5,0.0,2.9,,,14453.0
 make_signoff,sor_top,top_13c873c_final,12.5,0.0,2.9,,,14453.0
+make_signoff,sor_top,top_a2a6e3a_place,16.7,0.0,4.5,,,5622.3
+make_signoff,sor_top,top_a2a6e3a_clock,-0.7,-0.7,-5.7,,,6478.8
+make_signoff,sor_top,top_a2a6e3a_route_global,-47.7,-6512.1,-18.5,,,6478.8
+make_signoff,sor_top,top_a2a6e3a_route_repair,14.9,0.0,3.5,,,6777.1
+make_signoff,sor_top,top_a2a6e3a_route_global2,8.0,0.0,-9.3,,,6777.1
+make_signoff,sor_top,top_a2a6e3a_eco_before,-13.6,-77.1,-11.2,,,14453.0
+make_signoff,sor_top,top_a2a6e3a_eco1,-10.1,-10.1,-6.2,,,14453.0
+make_signoff,sor_top,top_a2a6e3a_eco2,8.0,0.0,3.0,,,14453.0
+make_signoff,sor_top,top_a2a6e3a_final,12.2,0.0,3.0,,,14453.0

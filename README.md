@@ -19,9 +19,13 @@ buffers.
 ## Release and status
 
 Release 1.0 has not been made, and the design is not signed off: both
-levels of the present RTL and flow are `SIGNOFF PASS`, but the own checks
-below miss flat timing and the skew across the hierarchy, and the top's
-IR ECO is `SIGNOFF FAIL sor_top_eco`.
+levels of the present RTL are `SIGNOFF PASS` as laid out by the flow of
+commit 13c873c, but the own checks below miss flat timing and the skew
+across the hierarchy, and the top's IR ECO is `SIGNOFF FAIL sor_top_eco`.
+The present flow differs from that one in the top's clock stage alone
+(early leaves, commit a2a6e3a); no layout of it has finished sign-off
+(run `make_signoff`, section 17), so the figures of this status and of
+the table below are the fourteenth run's.
 
 The slice's spill engine spills only when a vertex finds no free slot or
 page for it or its free pages fall below `LOW_WATER`, and its SPILL_REQ
@@ -300,11 +304,19 @@ layout runs or by reading, and are not resolved yet.
   spine's south edge nearer than 25 to 47 ps after the mean: their tree
   comes from buffers that the legalizer put east of the refill buffers,
   and a stage up lands them later still or over the slew bound (run
-  `make_signoff`, section 12). The packers' gated subtrees meet the mean
-  within 10 ps, but spread up to 20 ps below it, which with a slice's
-  latest register sets the skew across the hierarchy (126.4 ps in the
-  fourteenth run, from a slice's slot table register to a packer
-  register; run `make_signoff`, section 16).
+  `make_signoff`, section 12). In the fourteenth run the packers' gated
+  subtrees met the mean within 10 ps, but spread up to 20 ps below it,
+  which with a slice's latest register set the skew across the
+  hierarchy (126.4 ps, from a slice's slot table register to a packer
+  register; run `make_signoff`, section 16). The clock stage of commit
+  a2a6e3a gives each flip-flop leaf whose earliest register comes more
+  than 10 ps before the flip-flops' mean a stage ahead of its clock
+  input; at the placement estimates of the fifteenth run it raised the
+  earliest flip-flop by 12.0 ps and left two leaves 10.3 and 11.1 ps
+  early, and the own clock check on that run's sign-off netlists and
+  extraction read 124.6 ps across the hierarchy; the run stopped before
+  the top's sign-off finished, so no signed-off layout has it yet (run
+  `make_signoff`, section 17).
 * Flat, the vin inputs miss setup by 14.1 ps at SS in the fourteenth
   run (TNS -241.9 ps): `vin5_valid` passes the top's hold buffer, port
   buffer and ECO hold cell into slice 2, whose skid head gate is clocked
