@@ -314,8 +314,13 @@ layout runs or by reading, and are not resolved yet.
   input; at the placement estimates of the fifteenth run it raised the
   earliest flip-flop by 12.0 ps and left two leaves 10.3 and 11.1 ps
   early, and the own clock check on that run's sign-off netlists and
-  extraction read 124.6 ps across the hierarchy; the run stopped before
-  the top's sign-off finished, so no signed-off layout has it yet (run
+  extraction read 124.6 ps across the hierarchy. The flat timing check
+  on the same inputs read -23.5 ps at SS on `vin5_data[64]` (-12.4 ps
+  in the fourteenth run), past the -22.3 ps stated before the spill
+  engine's mends: the stages raised the mean that the ports count from
+  by 3.7 ps, and the slice pins, set by the column stage before the
+  step, did not follow. The run stopped before the top's sign-off
+  finished, so no signed-off layout has this clock stage (run
   `make_signoff`, section 17).
 * Flat, the vin inputs miss setup by 14.1 ps at SS in the fourteenth
   run (TNS -241.9 ps): `vin5_valid` passes the top's hold buffer, port
