@@ -19,13 +19,12 @@ buffers.
 ## Release and status
 
 Release 1.0 has not been made, and the design is not signed off: both
-levels of the present RTL are `SIGNOFF PASS` as laid out by the flow of
-commit 13c873c, but the own checks below miss flat timing and the skew
-across the hierarchy, and the top's IR ECO is `SIGNOFF FAIL sor_top_eco`.
-The present flow differs from that one in the top's clock stage alone
-(early leaves, commit a2a6e3a); no layout of it has finished sign-off
-(run `make_signoff`, section 17), so the figures of this status and of
-the table below are the fourteenth run's.
+levels of the present RTL are `SIGNOFF PASS` as laid out by the present
+flow, whose RTL, constraints and scripts are those of commit 13c873c
+(fourteenth `make signoff`, run `make_signoff`, section 16), but the own
+checks below miss flat timing and the skew across the hierarchy, and the
+top's IR ECO misses its 1.80% goal. The figures of this status and of the
+table below are the fourteenth run's.
 
 The slice's spill engine spills only when a vertex finds no free slot or
 page for it or its free pages fall below `LOW_WATER`, and its SPILL_REQ
@@ -64,9 +63,9 @@ ECO passes again:
   top's put 16 straps over 79 hot regions and moved 116 clock buffers
   (setup +11.8 ps, hold +3.1 ps in its sign-off), but read 1.896% on VDD
   as before, at (87.48, 52.74) um inside `u_slice0`, where the top has
-  no strap to add: `SIGNOFF FAIL sor_top_eco` on the 1.80% goal alone
-  (pending row `top_ir_eco`); the flat drop check that follows it did
-  not run.
+  no strap to add. That misses the 1.80% goal, the only failed check of
+  `sor_top_eco` (pending row `sor_top_eco:goals:ir_drop_pct`); the flat
+  drop check that follows it in `make signoff` was not run.
 
 Every open item is a row of `signoff/pending`. The IR hot-spot ECOs
 (`eco/`) are scripts on each level's final database and run within `make
@@ -308,20 +307,7 @@ layout runs or by reading, and are not resolved yet.
   subtrees met the mean within 10 ps, but spread up to 20 ps below it,
   which with a slice's latest register set the skew across the
   hierarchy (126.4 ps, from a slice's slot table register to a packer
-  register; run `make_signoff`, section 16). The clock stage of commit
-  a2a6e3a gives each flip-flop leaf whose earliest register comes more
-  than 10 ps before the flip-flops' mean a stage ahead of its clock
-  input; at the placement estimates of the fifteenth run it raised the
-  earliest flip-flop by 12.0 ps and left two leaves 10.3 and 11.1 ps
-  early, and the own clock check on that run's sign-off netlists and
-  extraction read 124.6 ps across the hierarchy. The flat timing check
-  on the same inputs read -23.5 ps at SS on `vin5_data[64]` (-12.4 ps
-  in the fourteenth run), past the -22.3 ps stated before the spill
-  engine's mends: the stages raised the mean that the ports count from
-  by 3.7 ps, and the slice pins, set by the column stage before the
-  step, did not follow. The run stopped before the top's sign-off
-  finished, so no signed-off layout has this clock stage (run
-  `make_signoff`, section 17).
+  register; run `make_signoff`, section 16).
 * Flat, the vin inputs miss setup by 14.1 ps at SS in the fourteenth
   run (TNS -241.9 ps): `vin5_valid` passes the top's hold buffer, port
   buffer and ECO hold cell into slice 2, whose skid head gate is clocked
