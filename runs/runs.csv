@@ -252,3 +252,16 @@ make_signoff,sor_top,top_a2a6e3a_eco_before,-13.6,-77.1,-11.2,,,14453.0
 make_signoff,sor_top,top_a2a6e3a_eco1,-10.1,-10.1,-6.2,,,14453.0
 make_signoff,sor_top,top_a2a6e3a_eco2,8.0,0.0,3.0,,,14453.0
 make_signoff,sor_top,top_a2a6e3a_final,12.2,0.0,3.0,,,14453.0
+make_signoff,sor_slice,sixteenth_run_place_f1e799d,15.1,0.0,-1.2,,,3667.7
+make_signoff,sor_slice,sixteenth_run_clock_f1e799d,9.1,0.0,9.5,,,3893.6
+make_signoff,sor_slice,sixteenth_run_eco_before_f1e799d,-101.3,-1143.6,3.6,,,8876.0
+make_signoff,sor_slice,sixteenth_run_final_f1e799d,8.9,0.0,3.7,,,8876.0
+make_signoff,sor_top,sixteenth_run_place_f1e799d,16.7,0.0,4.5,,,5622.3
+make_signoff,sor_top,sixteenth_run_clock_f1e799d,1.2,0.0,-0.4,,,6443.7
+make_signoff,sor_top,sixteenth_run_route_global_f1e799d,-50.6,-3768.0,-18.4,,,6443.7
+make_signoff,sor_top,sixteenth_run_route_repair_f1e799d,13.8,0.0,-3.3,,,6752.0
+make_signoff,sor_top,sixteenth_run_route_global2_f1e799d,-1.0,-2.3,-3.5,,,6752.0
+make_signoff,sor_top,sixteenth_run_eco_before_f1e799d,-17.9,-547.0,-11.0,,,14453.0
+make_signoff,sor_top,sixteenth_run_eco1_f1e799d,-2.2,-3.6,-3.6,,,14453.0
+make_signoff,sor_top,sixteenth_run_eco2_f1e799d,12.5,0.0,2.9,,,14453.0
+make_signoff,sor_top,sixteenth_run_final_f1e799d,12.5,0.0,2.9,,,14453.0
