@@ -26,11 +26,11 @@ checks below miss flat timing and the skew across the hierarchy, and the
 top's IR ECO misses its 1.80% goal. The sixteenth `make signoff`
 (commit f1e799d, run `make_signoff`, section 18) built that layout again
 from a clean clone: every stage of both levels read the fourteenth run's
-figures, both slice sign-off runs were `SIGNOFF PASS`, and sign-off's
-clocks check of its top passed with the same clock-pin slew (59.5 ps at
-TT); the rest of that run had not finished when this status was written.
-The figures of this status and of the table below are the fourteenth
-run's.
+figures, its sign-off runs read `SIGNOFF PASS sor_slice`, `sor_slice_eco`
+and `sor_top` with the same figures (clock-pin slew 59.5 ps at TT), and
+the own timing checks read the same misses. Its own simulation checks and
+top IR ECO had not finished when this status was written. The figures of
+this status and of the table below are the fourteenth run's.
 
 The slice's spill engine spills only when a vertex finds no free slot or
 page for it or its free pages fall below `LOW_WATER`, and its SPILL_REQ
