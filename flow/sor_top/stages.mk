@@ -86,7 +86,7 @@ top-route: build/sor_top/route.odb
 # met both only after six. A pass that finds nothing to repair only
 # writes its database again.
 build/sor_top/final.inputs: build/sor_top/route.odb $(TOP_SLICE_VIEWS) $(FLOW_LIB) flow/lib/route.tcl \
-  flow/lib/finish.tcl flow/sor_top/setup.tcl flow/sor_top/extract.tcl flow/sor_top/eco.tcl \
+  flow/lib/finish.tcl flow/sor_top/setup.tcl flow/sor_top/extract.tcl flow/sor_top/eco.tcl flow/sor_top/clock_leaves.tcl \
   scripts/eco_sessions.sh constraints/sor_top.func.sdc FORCE
 	$(fingerprint)
 
