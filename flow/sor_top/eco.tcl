@@ -133,12 +133,6 @@ file mkdir $reports
 read_parasitics $build_dir/$eco_from.spef {ss ff}
 report_stage ${eco_name}_before
 
-# The first pass brings the top's early clock leaves up, ahead of its
-# repairs (clock_leaves.tcl).
-if {$eco_from eq "route"} {
-  source flow/sor_top/clock_leaves.tcl
-}
-
 # ----------------------------------------------------------------------
 # Repair against extracted parasitics
 # ----------------------------------------------------------------------

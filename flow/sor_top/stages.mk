@@ -85,31 +85,19 @@ top-route: build/sor_top/route.odb
 # hold by 4.6 ps after two (run make_signoff, section 12), and trial T7f
 # met both only after six. A pass that finds nothing to repair only
 # writes its database again.
-build/sor_top/eco3.inputs: build/sor_top/route.odb $(TOP_SLICE_VIEWS) $(FLOW_LIB) flow/lib/route.tcl \
-  flow/lib/finish.tcl flow/sor_top/setup.tcl flow/sor_top/extract.tcl flow/sor_top/eco.tcl flow/sor_top/clock_leaves.tcl \
+build/sor_top/final.inputs: build/sor_top/route.odb $(TOP_SLICE_VIEWS) $(FLOW_LIB) flow/lib/route.tcl \
+  flow/lib/finish.tcl flow/sor_top/setup.tcl flow/sor_top/extract.tcl flow/sor_top/eco.tcl \
   scripts/eco_sessions.sh constraints/sor_top.func.sdc FORCE
 	$(fingerprint)
 
-build/sor_top/eco3.odb build/sor_top/eco3.def build/sor_top/eco3.spef &: build/sor_top/eco3.inputs
+build/sor_top/final.odb build/sor_top/final.def build/sor_top/final.spef &: build/sor_top/final.inputs
 	$(call run_stage,sor_top,extract,STAGE=route $(OPENROAD_RUN) flow/sor_top/extract.tcl)
 	$(call run_stage,sor_top,eco,ECO_TO=eco1 scripts/eco_sessions.sh build/sor_top/reports/eco.access_pins \
 	  $(OPENROAD_RUN) flow/sor_top/eco.tcl)
 	$(call run_stage,sor_top,eco2,ECO_FROM=eco1 ECO_TO=eco2 ECO_NAME=eco2 scripts/eco_sessions.sh build/sor_top/reports/eco2.access_pins \
 	  $(OPENROAD_RUN) flow/sor_top/eco.tcl)
-	$(call run_stage,sor_top,eco3,ECO_FROM=eco2 ECO_TO=eco3 ECO_NAME=eco3 scripts/eco_sessions.sh build/sor_top/reports/eco3.access_pins \
+	$(call run_stage,sor_top,eco3,ECO_FROM=eco2 ECO_NAME=eco3 scripts/eco_sessions.sh build/sor_top/reports/eco3.access_pins \
 	  $(OPENROAD_RUN) flow/sor_top/eco.tcl)
-
-# A last pass buffers the pins that the third pass's extraction reads
-# over their slew limit (slew_eco.tcl), and writes the final database,
-# DEF and parasitics.
-build/sor_top/final.inputs: build/sor_top/eco3.odb build/sor_top/eco3.spef $(TOP_SLICE_VIEWS) $(FLOW_LIB) \
-  flow/lib/route.tcl flow/lib/finish.tcl flow/sor_top/setup.tcl flow/sor_top/slew_eco.tcl \
-  scripts/eco_sessions.sh constraints/sor_top.func.sdc FORCE
-	$(fingerprint)
-
-build/sor_top/final.odb build/sor_top/final.def build/sor_top/final.spef &: build/sor_top/final.inputs
-	$(call run_stage,sor_top,slew_eco,scripts/eco_sessions.sh build/sor_top/reports/slew_eco.access_pins \
-	  $(OPENROAD_RUN) flow/sor_top/slew_eco.tcl)
 
 top-final: build/sor_top/final.odb
 
