@@ -265,3 +265,8 @@ make_signoff,sor_top,sixteenth_run_eco_before_f1e799d,-17.9,-547.0,-11.0,,,14453
 make_signoff,sor_top,sixteenth_run_eco1_f1e799d,-2.2,-3.6,-3.6,,,14453.0
 make_signoff,sor_top,sixteenth_run_eco2_f1e799d,12.5,0.0,2.9,,,14453.0
 make_signoff,sor_top,sixteenth_run_final_f1e799d,12.5,0.0,2.9,,,14453.0
+make_signoff,sor_top,seventeenth_run_eco_before_7dbeb30,-17.9,-547.0,-11.0,,,14453.0
+make_signoff,sor_top,seventeenth_run_eco1_7dbeb30,-1.3,-1.8,-3.6,,,14453.0
+make_signoff,sor_top,seventeenth_run_eco2_7dbeb30,12.1,0.0,2.5,,,14453.0
+make_signoff,sor_top,seventeenth_run_final_7dbeb30,12.1,0.0,3.1,,,14453.0
+make_signoff,sor_top,seventeenth_run_slew_eco_430fcbc,12.1,0.0,3.1,,,14453.0

@@ -222,7 +222,7 @@ with `-o`, for example `-o build/sor_slice/final.odb`, and the same for
 | `scripts/` | CI, `make signoff`, covers and layout picture scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface specification, design review, budgets, [integration datasheet](doc/integration.rst) for the chip team |
-| `runs/` | run table `runs.csv` (one row per run and stage: setup WNS and TNS, hold WNS in ps, global-route overflow, DRC count, or the router's violations where a detailed route was stopped, cell area in um2), run records and pictures |
+| `runs/` | run table `runs.csv` (one row per run and stage: setup WNS and TNS, hold WNS in ps, global-route overflow, DRC count, or the router's violations where a detailed route was stopped, cell area in um2), run records and pictures; `runs/trials/` holds trial scripts and their inputs, outside the build |
 
 ## Known weaknesses
 
@@ -313,7 +313,11 @@ layout runs or by reading, and are not resolved yet.
   subtrees met the mean within 10 ps, but spread up to 20 ps below it,
   which with a slice's latest register set the skew across the
   hierarchy (126.4 ps, from a slice's slot table register to a packer
-  register; run `make_signoff`, section 16).
+  register; run `make_signoff`, section 16). One or two slower threshold
+  voltages on the top's early leaves, by ECO on the routed top, brought
+  it to 119.9 ps on one layout, but moved the vin ports' reference (next
+  item), so that layout was not handed over (run `make_signoff`,
+  section 19).
 * Flat, the vin inputs miss setup by 14.1 ps at SS in the fourteenth
   run (TNS -241.9 ps): `vin5_valid` passes the top's hold buffer, port
   buffer and ECO hold cell into slice 2, whose skid head gate is clocked
@@ -323,6 +327,20 @@ layout runs or by reading, and are not resolved yet.
   40 ps or more of setup (run `make_signoff`, section 16; sections 12
   and 15 for the earlier runs, where HB3xp67 port buffers and the
   slice's HB4xp67 input hold cells set the miss).
+* The port budgets count from the register whose clock arrives nearest
+  the mean at every corner, so any change to the top's clock leaves
+  moves the reference: on the sixteenth run's netlists, leaf changes of
+  9 to 88 cells moved it 1.0 to 1.2 ps later and the flat vin setup TNS
+  from -241.9 ps to between -277.4 and -283.4 ps, against the -279.8 ps
+  stated for that miss (`runs/trials/flat_swap_trial.sh`, run
+  `make_signoff`, section 19).
+* The top's ECO passes judge what `repair_design` leaves by the
+  incremental global route's estimate. On the layout of section 19 the
+  estimate read no miss after the second and third passes while their
+  extractions read 36 and 32 scan enable pins over 320 ps at FF, and
+  sign-off's electrical check failed on those 32. The present layout's
+  final extraction reads none; a pass that buffers the extraction's
+  misses (commit 430fcbc) mended that layout but is not in the flow.
 * The top's ECO reads each port path's hold slack per corner and gives
   a hold cell to those within 15 ps at SS or 8 ps at FF, since sign-off
   reads the top flat and its port reference arrives 11.0 ps later at SS
