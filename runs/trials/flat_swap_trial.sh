@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ======================================================================
-# flat_swap_trial.sh : flat setup and hold at SS after leaf swaps
+# flat_swap_trial.sh : flat setup and hold after cell swaps
 # ======================================================================
 # Not part of the build. Generates copies of checks/flat_corner.tcl and
 # checks/flat_design.tcl in which a file of "instance master" lines is
 # applied by replace_cell after the parasitics and before the
 # constraints, so that the constraints' port reference (the register
 # nearest the mean clock arrival) is chosen on the changed design, and
-# runs the func mode at SS on the flat design of sign-off's folders.
+# runs the func mode at SS (or at CORNER) on the flat design of sign-off's folders.
 # Usage, from the project's root:
 #   runs/trials/flat_swap_trial.sh SIGNOFF_OUT [SWAPS_FILE]
 set -eu
@@ -42,7 +42,7 @@ if corner.count('source checks/flat_design.tcl') != 1:
 open(work + '/checks/flat_corner.tcl', 'w').write(
     corner.replace('source checks/flat_design.tcl', 'source ' + work + '/checks/flat_design.tcl'))
 PY
-SWAPS="$swaps" MODE=func CORNER=SS \
+SWAPS="$swaps" MODE=func CORNER="${CORNER:-SS}" \
 SLICE_NETLIST=$out/sor_slice/layout/final.v TOP_NETLIST=$out/sor_top/layout/final.v \
 SLICE_SPEF_DIR=$out/sor_slice/parasitics TOP_SPEF_DIR=$out/sor_top/parasitics PARASITICS=spef \
 LIBERTY_DIR=build/checks_timing/liberty THREADS=2 REPORT_DIR="$work" \
