@@ -326,7 +326,11 @@ layout runs or by reading, and are not resolved yet.
   and gave the odd streams' valid inputs hold cells where the view read
   40 ps or more of setup (run `make_signoff`, section 16; sections 12
   and 15 for the earlier runs, where HB3xp67 port buffers and the
-  slice's HB4xp67 input hold cells set the miss).
+  slice's HB4xp67 input hold cells set the miss). Given LVT, the eight
+  BUFx2 RVT hold cells on those valid paths left only `vin5_data[64]`
+  short (-12.4 ps, TNS -25.5 ps) with flat hold still met, in a trial on
+  the sixteenth run's netlists that has not been laid out (run
+  `make_signoff`, section 19).
 * The port budgets count from the register whose clock arrives nearest
   the mean at every corner, so any change to the top's clock leaves
   moves the reference: on the sixteenth run's netlists, leaf changes of
